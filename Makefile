@@ -31,17 +31,18 @@ $(addprefix chan-,$(STAGES)):
 	$(CHAN) $(@:chan-%=%)
 
 # Timing ECO on the routed database (scripts/eco.tcl), between detailed
-# routing and the finish stage: setup and hold at the slow corner, then hold
-# at the fast one. The partition's hold margin covers what flat timing reads
-# worse inside it than alone.
+# routing and the finish stage, one corner a pass: hold at the fast corner,
+# placed only, then setup and hold at the slow corner, which routes the
+# nets of both passes. A hold margin of 2 ps, as in the flow: at 6 ps the
+# fast pass found 3,323 scan hops under it and began to buffer them all.
 ECO = RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl
-ECO_SLOW = $(ECO) ECO_CORNER=slow ECO_REPAIR="setup hold" ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_slow.odb \
-  RUN_LOG_NAME_STEM=5_4_eco_slow run
-ECO_FAST = $(ECO) ECO_CORNER=fast ECO_REPAIR=hold ECO_INPUT=5_4_eco_slow.odb ECO_OUTPUT=5_4_eco.odb \
+ECO_FAST = $(ECO) ECO_CORNER=fast ECO_REPAIR=hold ECO_ROUTE=0 ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_fast.odb \
   RUN_LOG_NAME_STEM=5_4_eco_fast run
+ECO_SLOW = $(ECO) ECO_CORNER=slow ECO_REPAIR="setup hold" ECO_INPUT=5_4_eco_fast.odb ECO_OUTPUT=5_4_eco.odb \
+  RUN_LOG_NAME_STEM=5_4_eco_slow run
 $(CHAN_RESULTS)/5_4_eco.odb: $(CHAN_RESULTS)/5_3_fillcell.odb
-	$(CHAN) ECO_HOLD_MARGIN=6 $(ECO_SLOW)
-	$(CHAN) ECO_HOLD_MARGIN=6 $(ECO_FAST)
+	$(CHAN) ECO_HOLD_MARGIN=2 $(ECO_FAST)
+	$(CHAN) ECO_HOLD_MARGIN=2 $(ECO_SLOW)
 	cp $@ $(CHAN_RESULTS)/5_route.odb
 # The flow decides whether routing is out of date, so it is always asked.
 $(CHAN_RESULTS)/5_3_fillcell.odb: FORCE
@@ -106,9 +107,19 @@ chan-out: chan-finish
 $(addprefix top-,$(STAGES)): $(CHAN_ABSTRACT)
 	$(TOP) $(@:top-%=%)
 
+# The top's ECO starts at the slow corner, since it moves clock buffers:
+# the core branches are balanced again on the routes (clock_balance.tcl),
+# and leaves whose slowest sink has over 55 ps of slew at SS, about 50 ps
+# at TT (run top_route_r9), are split. Slew, setup and hold are repaired
+# there, placed only, and hold and slew at the fast corner, which routes
+# the nets of both passes.
+TOP_ECO_SLOW = $(ECO) ECO_CORNER=slow ECO_REPAIR="design setup hold" ECO_CORE_BALANCE=1 ECO_CLOCK_SLEW=55 ECO_ROUTE=0 \
+  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_slow.odb RUN_LOG_NAME_STEM=5_4_eco_slow run
+TOP_ECO_FAST = $(ECO) ECO_CORNER=fast ECO_REPAIR="design hold" ECO_INPUT=5_4_eco_slow.odb ECO_OUTPUT=5_4_eco.odb \
+  RUN_LOG_NAME_STEM=5_4_eco_fast run
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb
-	$(TOP) ECO_HOLD_MARGIN=2 $(ECO_SLOW)
-	$(TOP) ECO_HOLD_MARGIN=2 $(ECO_FAST)
+	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_SLOW)
+	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_FAST)
 	cp $@ $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_3_fillcell.odb: $(CHAN_ABSTRACT) FORCE
 	$(TOP) route

@@ -209,3 +209,76 @@ proc rebalance_core {} {
   puts [format "Core balance, after: top registers %.1f ps, latest partition registers %.1f ps" \
     [mean_arrival $registers core_clk_f] [chan_core_latest $pins $latency]]
 }
+
+# Clock leaves whose slowest sink slew is over the limit are split: the
+# half of the sinks on the far side of the median along the longer side of
+# their box moves to a copy of the leaf buffer, placed at that half's centre
+# and fed from the same net, so that the level and latency stay as they
+# were. Run on a routed tree, where the leaves' slew comes from their wires.
+proc split_clock_leaves {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set sinks {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      lappend sinks $iterm
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $limit || [llength $sinks] < 4} continue
+
+    # Sinks ordered along the longer side of their box
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      set xy [$iterm getAvgXY]
+      lappend xs [lindex $xy 1]
+      lappend ys [lindex $xy 2]
+    }
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                    >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set keyed {}
+    foreach iterm $sinks {
+      lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set low [lrange $keyed 0 [expr {$half - 1}]]
+    set high [lrange $keyed $half end]
+    set median [lindex $keyed $half 0]
+    set far [expr {[lindex [$driver getAvgXY] $axis] < $median ? $high : $low}]
+
+    # The copy of the leaf buffer at the far half's centre
+    set buffer [$driver getInst]
+    set name [$buffer getName]_split
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $copy_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    set sx 0
+    set sy 0
+    foreach item $far {
+      set iterm [lindex $item 1]
+      set xy [$iterm getAvgXY]
+      incr sx [lindex $xy 1]
+      incr sy [lindex $xy 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    puts [format "Clock leaf %s: %.1f ps of slew, %d of %d sinks moved to %s" \
+      [$net getName] $worst [llength $far] [llength $sinks] $name]
+    incr split
+  }
+  puts "Clock leaves split: $split"
+}

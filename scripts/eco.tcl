@@ -2,11 +2,14 @@
 #
 # Each pass loads one corner (ECO_CORNER), as sign-off times them: with both
 # loaded, the port budgets' reference pins and the generated clocks' latency
-# mix the corners. It repairs what ECO_REPAIR names (setup, hold) on
+# mix the corners. It repairs what ECO_REPAIR names (design for slew and
+# load, setup, hold) on
 # extracted parasitics, places only the new and resized cells, reroutes only
 # the nets whose pins changed or moved, and fills again. ECO_HOLD_MARGIN
 # (ps) is the hold margin: flat timing reads hold inside a partition a few
-# ps worse than the partition alone.
+# ps worse than the partition alone. With ECO_ROUTE=0 a pass stops after
+# placement and leaves the touched nets without wires; the next pass routes
+# them with its own, so that two corners cost one detailed routing.
 
 # The design is loaded without the flow's written constraints, whose port
 # budgets name the reference pins that both corners gave. Reading the
@@ -17,6 +20,23 @@ set no_constraints 5_4_eco_none.sdc
 close [open $::env(RESULTS_DIR)/$no_constraints w]
 load_design $::env(ECO_INPUT) $no_constraints
 set block [ord::get_db_block]
+
+# A net named like an instance makes a SPEF ambiguous to its readers, so
+# such nets take a suffix before extraction.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new ${name}_net
+    set n 0
+    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+      set new ${name}_net[incr n]
+    }
+    $net rename $new
+    incr renamed
+  }
+}
+puts "ECO nets renamed apart from instances: $renamed"
 
 proc eco_parasitics {name} {
   define_process_corner -ext_model_index 0 X
@@ -69,18 +89,43 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [lsort $pins]
 }
 
+set route [expr {![env_var_equals ECO_ROUTE 0]}]
 remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+if {$route} {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  # Nets that an earlier pass left without wires are routed in this one: a
+  # pin taken off and put back marks each for the incremental router.
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0 || [llength $iterms] + [llength [$net getBTerms]] < 2} continue
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr unrouted
+  }
+  puts "ECO nets without wires from an earlier pass: $unrouted"
+}
 
-# Core branches balanced again on the routed tree, where asked
-if {[env_var_equals ECO_CORE_BALANCE 1]} {
+# Core branches balanced again on the routed tree, and clock leaves split
+# where their slowest sink's slew is over ECO_CLOCK_SLEW (ps), where asked
+if {[env_var_equals ECO_CORE_BALANCE 1] || [info exists ::env(ECO_CLOCK_SLEW)]} {
   source $::env(PROJECT_DIR)/scripts/clock_balance.tcl
   set ::balance_parasitics ""
   set ::balance_stage eco_
+}
+if {[env_var_equals ECO_CORE_BALANCE 1]} {
   rebalance_core
 }
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  split_clock_leaves $::env(ECO_CLOCK_SLEW)
+}
 
+if {"design" in $::env(ECO_REPAIR)} {
+  repair_design
+}
 if {"setup" in $::env(ECO_REPAIR)} {
   repair_timing_helper -setup
 }
@@ -131,6 +176,13 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO nets to route again: $touched"
+
+if {!$route} {
+  eco_parasitics 5_4_eco_$::env(ECO_CORNER)_placed
+  eco_slack "placed, touched nets unwired"
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+  exit 0
+}
 
 global_route -end_incremental
 

@@ -124,3 +124,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplanning and stitched by location after global placement"
+
+# Readback flags that the configuration holds low
+[[allow]]
+what = "constant_output"
+names = ["host_a_rd_tag[17]", "host_b_rd_tag[17]", "host_b_rd_tag[8]"]
+reason = "bit 8 of a rank's tag flags a readback; readbacks use only rank 0's slot of subchannel A, so rank 1's flag (bit 17) of both subchannels and subchannel B's rank 0 flag are zero by design"
