@@ -799,12 +799,34 @@ Timing closure after routing
 Each level gets a timing ECO between detailed routing and the finish stage.
 It loads one corner at a time, as sign-off times them, because in a session
 with both corners loaded the port budgets' reference pins and the
-generated clocks' latency take values of both. The first pass repairs setup
-and hold at SS, the second hold at FF. Each pass extracts the routed
+generated clocks' latency take values of both. Each pass extracts the routed
 parasitics, reads the flow's constraints again on them, repairs, places
-only the new and resized cells, and routes again only the nets whose pins
-changed or moved. The partition's hold margin is 6 ps, since hold inside a
-partition reads a few ps worse in flat timing than in the partition alone.
+only the new and resized cells, and removes the wires of the nets whose
+pins changed or moved. The first pass stops there, and the second routes
+the nets of both, so that two corners cost one detailed routing.
+
+In the partition the first pass repairs hold at FF and the second setup and
+hold at SS. Both use the flow's hold margin of 2 ps. At 6 ps, which would
+cover what flat timing reads worse inside a partition, 3,323 scan hops fell
+under the margin at FF.
+
+The top starts at SS, because it moves clock buffers. The core branches are
+balanced again on the routed tree, and a clock leaf whose slowest sink has
+more than 55 ps of slew at SS is split in two, the far half of its sinks
+going to a copy of its buffer placed among them. The SS to TT slew ratio of
+the leaves over the limit was 1.05 to 1.18 in run top_route_r9, so 55 ps at
+SS stays under the TT limit of 60 ps. Slew, setup and hold are then
+repaired at SS, and slew and hold at FF in the second pass. Where the core
+or a lane tree is over its insertion limit, balancing buffers come out of
+the chain that all its registers share (``ECO_CORE_LIMIT``,
+``ECO_LANE_LIMIT``), which moves the partition's registers and the DFI
+slice together and leaves their skew as it was.
+
+Detailed routing of the ECO has not completed on either level. On a
+reloaded routed database the router's first iteration counted 300,000 to
+730,000 violations after the ECO's edits, against about a hundred with no
+edit, and was stopped (record of the ECO runs on partition run 10 and top
+run 9).
 
 RTL freeze
 ----------

@@ -282,3 +282,77 @@ proc split_clock_leaves {limit} {
   }
   puts "Clock leaves split: $split"
 }
+
+# Balancing buffers of a chain ahead of a partition clock pin, nearest the
+# pin first
+proc balance_chain {pin} {
+  set chain {}
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} break
+    set inst [$driver getInst]
+    if {![string match clkbalance_* [$inst getName]]} break
+    lappend chain [$inst getName]
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Lane trees brought back under the insertion limit on the routed tree.
+# The latest of a lane's partition registers and its DFI slice sets how
+# many balancing buffers ahead of the partition's lane pin come out, which
+# moves both by the same amount.
+proc rebalance_lanes {limit} {
+  for {set n 0} {$n < 4} {incr n} {
+    set io_pin [get_pins u_chan$n/lane_clk_io]
+    set slice [slice_registers $n]
+    set below [expr {[mean_arrival $slice lane${n}_clk_io] - [latency $io_pin lane${n}_clk_io]}]
+    foreach set_point {f s} {
+      set clock lane${n}_clk_$set_point
+      set pin u_chan$n/lane_clk_$set_point
+      set at_pin [latency [get_pins $pin] $clock]
+      set chan_mean [expr {$at_pin + [view_latency lane_clk_$set_point]}]
+      set slice_mean [expr {$at_pin + [view_arc u_chan$n lane_clk_$set_point lane_clk_io] + $below}]
+      set latest [expr {max($chan_mean, $slice_mean)}]
+      set chain [balance_chain $pin]
+      puts [format "Lane balance %s: partition %.1f ps, slice %.1f ps, %d balancing buffers" \
+        $clock $chan_mean $slice_mean [llength $chain]]
+      if {$latest <= $limit || [llength $chain] < 2} continue
+      set per_buffer [expr {([latency [get_pins [lindex $chain 0]/Y] $clock]
+                             - [latency [get_pins [lindex $chain end]/A] $clock]) / [llength $chain]}]
+      set count [expr {min([llength $chain] - 1, int(ceil(($latest - $limit) / $per_buffer)))}]
+      if {$count > 0} {
+        puts [format "Lane balance %s: %d buffers removed, %.1f ps each" $clock $count $per_buffer]
+        remove_buffers {*}[lrange $chain 0 [expr {$count - 1}]]
+      }
+    }
+  }
+}
+
+# The core tree brought back under the insertion limit: balancing buffers
+# come out of the chain that the top's registers and the partitions share,
+# which moves both by the same amount.
+proc trim_core_root {limit} {
+  set block [ord::get_db_block]
+  set registers [core_registers]
+  set pins [get_pins u_chan*/core_clk]
+  set top_mean [mean_arrival $registers core_clk_f]
+  set chan_latest [chan_core_latest $pins [view_latency core_clk]]
+  set latest [expr {max($top_mean, $chan_latest)}]
+  set last [[[[$block findInst clkbuf_0_core_clk] findITerm A] getNet] getFirstOutput]
+  set chain {}
+  if {$last ne "NULL" && [string match clkbalance_* [[$last getInst] getName]]} {
+    set chain [concat [list [[$last getInst] getName]] [balance_chain [[$last getInst] getName]/A]]
+  }
+  puts [format "Core root: top registers %.1f ps, latest partition registers %.1f ps, %d shared balancing buffers" \
+    $top_mean $chan_latest [llength $chain]]
+  if {$latest <= $limit || [llength $chain] < 2} return
+  set per_buffer [expr {([latency [get_pins [lindex $chain 0]/Y] core_clk_f]
+                         - [latency [get_pins [lindex $chain end]/A] core_clk_f]) / [llength $chain]}]
+  set count [expr {min([llength $chain] - 1, int(ceil(($latest - $limit) / $per_buffer)))}]
+  if {$count > 0} {
+    puts [format "Core root: %d shared buffers removed, %.1f ps each" $count $per_buffer]
+    remove_buffers {*}[lrange $chain 0 [expr {$count - 1}]]
+  }
+}

@@ -110,8 +110,9 @@ if {$route} {
 }
 
 # Core branches balanced again on the routed tree, and clock leaves split
-# where their slowest sink's slew is over ECO_CLOCK_SLEW (ps), where asked
-if {[env_var_equals ECO_CORE_BALANCE 1] || [info exists ::env(ECO_CLOCK_SLEW)]} {
+# where their slowest sink's slew is over ECO_CLOCK_SLEW (ps)
+if {[env_var_equals ECO_CORE_BALANCE 1] || [info exists ::env(ECO_CLOCK_SLEW)]
+    || [info exists ::env(ECO_LANE_LIMIT)] || [info exists ::env(ECO_CORE_LIMIT)]} {
   source $::env(PROJECT_DIR)/scripts/clock_balance.tcl
   set ::balance_parasitics ""
   set ::balance_stage eco_
@@ -121,6 +122,14 @@ if {[env_var_equals ECO_CORE_BALANCE 1]} {
 }
 if {[info exists ::env(ECO_CLOCK_SLEW)]} {
   split_clock_leaves $::env(ECO_CLOCK_SLEW)
+}
+# Core and lane trees under ECO_CORE_LIMIT and ECO_LANE_LIMIT (ps) of
+# insertion
+if {[info exists ::env(ECO_CORE_LIMIT)]} {
+  trim_core_root $::env(ECO_CORE_LIMIT)
+}
+if {[info exists ::env(ECO_LANE_LIMIT)]} {
+  rebalance_lanes $::env(ECO_LANE_LIMIT)
 }
 
 if {"design" in $::env(ECO_REPAIR)} {
@@ -185,6 +194,18 @@ if {!$route} {
 }
 
 global_route -end_incremental
+
+# The detailed router keeps a net's wires and skips it in its first
+# iterations only if it has no guides: with guides, track assignment laid
+# new wires over the old ones on every net.
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept
+  }
+}
+puts "ECO nets that keep their wires: $kept"
 
 # Detailed routing with the flow's own settings
 set route_args {}

@@ -75,7 +75,20 @@ if {$trial} {
     fail parasitics "no annotation report"
     set unannotated -
   } else {
-    puts "parasitics: $unannotated drivers unannotated, $partial partially"
+    # A driver whose net has no load (a tree's dummy load cell, a dangling
+    # leaf) has no parasitics to annotate, so it is counted apart.
+    set dangling 0
+    set listed [string range $annotation [string first "unannotated drivers" $annotation] end]
+    foreach name [lrange [split $listed "\n"] 1 end] {
+      set name [string trim $name]
+      if {$name eq "" || [string match "Found *" $name]} break
+      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+      if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+        incr dangling
+      }
+    }
+    set unannotated [expr {$unannotated - $dangling}]
+    puts "parasitics: $unannotated drivers unannotated, $partial partially, $dangling more without a load"
     if {$unannotated + $partial > 0} {
       fail parasitics "$unannotated drivers unannotated and $partial partially, listed in $reports/annotation.rpt"
       set unannotated [expr {$unannotated + $partial}]
