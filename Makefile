@@ -31,7 +31,8 @@ $(addprefix chan-,$(STAGES)):
 	$(CHAN) $(@:chan-%=%)
 
 # Timing ECO on the routed database (scripts/eco.tcl), between detailed
-# routing and the finish stage, one corner a pass: hold at the fast corner,
+# routing and the finish stage, one corner a pass, each pass's input
+# extracted in a session of its own: hold at the fast corner,
 # placed only, then setup and hold at the slow corner, which routes the
 # nets of both passes. A hold margin of 2 ps, as in the flow: at 6 ps the
 # fast pass found 3,323 scan hops under it and began to buffer them all.
@@ -41,7 +42,9 @@ ECO_FAST = $(ECO) ECO_CORNER=fast ECO_REPAIR=hold ECO_ROUTE=0 ECO_INPUT=5_3_fill
 ECO_SLOW = $(ECO) ECO_CORNER=slow ECO_REPAIR="setup hold" ECO_INPUT=5_4_eco_fast.odb ECO_OUTPUT=5_4_eco.odb \
   RUN_LOG_NAME_STEM=5_4_eco_slow run
 $(CHAN_RESULTS)/5_4_eco.odb: $(CHAN_RESULTS)/5_3_fillcell.odb
+	$(CHAN) ECO_EXTRACT_ONLY=1 $(ECO_FAST) RUN_LOG_NAME_STEM=5_4_eco_fast_extract
 	$(CHAN) ECO_HOLD_MARGIN=2 $(ECO_FAST)
+	$(CHAN) ECO_EXTRACT_ONLY=1 $(ECO_SLOW) RUN_LOG_NAME_STEM=5_4_eco_slow_extract
 	$(CHAN) ECO_HOLD_MARGIN=2 $(ECO_SLOW)
 	cp $@ $(CHAN_RESULTS)/5_route.odb
 # The flow decides whether routing is out of date, so it is always asked.
@@ -118,7 +121,9 @@ TOP_ECO_SLOW = $(ECO) ECO_CORNER=slow ECO_REPAIR="design setup hold" ECO_CORE_BA
 TOP_ECO_FAST = $(ECO) ECO_CORNER=fast ECO_REPAIR="design hold" ECO_INPUT=5_4_eco_slow.odb ECO_OUTPUT=5_4_eco.odb \
   RUN_LOG_NAME_STEM=5_4_eco_fast run
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb
+	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_SLOW) RUN_LOG_NAME_STEM=5_4_eco_slow_extract
 	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_SLOW)
+	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_FAST) RUN_LOG_NAME_STEM=5_4_eco_fast_extract
 	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_FAST)
 	cp $@ $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_3_fillcell.odb: $(CHAN_ABSTRACT) FORCE

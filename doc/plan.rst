@@ -822,11 +822,10 @@ the chain that all its registers share (``ECO_CORE_LIMIT``,
 ``ECO_LANE_LIMIT``), which moves the partition's registers and the DFI
 slice together and leaves their skew as it was.
 
-Detailed routing of the ECO has not completed on either level. On a
-reloaded routed database the router's first iteration counted 300,000 to
-730,000 violations after the ECO's edits, against about a hundred with no
-edit, and was stopped (record of the ECO runs on partition run 10 and top
-run 9).
+Each pass's input is extracted in a session of its own, and the repair
+session reads that SPEF. Extraction rewrites the routed wires in a form that
+the detailed router misreads: after it, the router's first iteration counted
+about 266,000 violations on the unedited top, against 107 without it.
 
 RTL freeze
 ----------

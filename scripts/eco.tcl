@@ -38,14 +38,24 @@ foreach net [$block getNets] {
 }
 puts "ECO nets renamed apart from instances: $renamed"
 
-proc eco_parasitics {name} {
+# Extraction rewrites the routed wires in a form that the detailed router
+# then misreads (300,000 violations in its first iteration on an unedited
+# top), so a database is extracted only in a session of its own
+# (ECO_EXTRACT_ONLY=1) or after it has been written.
+proc eco_parasitics {name {read 1}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/$name.spef
   write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+  if {$read} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
   }
+}
+if {[env_var_equals ECO_EXTRACT_ONLY 1]} {
+  eco_parasitics 5_4_eco_$::env(ECO_CORNER)_before 0
+  exit 0
 }
 
 proc eco_worst {delay corner} {
@@ -66,7 +76,13 @@ proc eco_slack {label} {
 
 # The port budgets count from the mean clock arrival of this corner alone,
 # so the constraints are read again on the extracted parasitics.
-eco_parasitics 5_4_eco_$::env(ECO_CORNER)_before
+set spef $::env(RESULTS_DIR)/5_4_eco_$::env(ECO_CORNER)_before.spef
+if {![file exists $spef]} {
+  error "no parasitics of $::env(ECO_INPUT): run this pass with ECO_EXTRACT_ONLY=1 first"
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -187,9 +203,9 @@ foreach net [$block getNets] {
 puts "ECO nets to route again: $touched"
 
 if {!$route} {
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
   eco_parasitics 5_4_eco_$::env(ECO_CORNER)_placed
   eco_slack "placed, touched nets unwired"
-  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
   exit 0
 }
 
@@ -222,7 +238,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 eco_parasitics 5_4_eco_$::env(ECO_CORNER)_after
 eco_slack after
-
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

@@ -1,0 +1,86 @@
+Timing ECO on the routed partition (run 10) and top (run 9)
+===========================================================
+
+The ECO (``scripts/eco.tcl``) was run on both routed databases, one corner
+a pass, with the first pass stopping after placement so that one detailed
+routing serves both corners. Neither reached a routed result: the detailed
+router reported several hundred thousand violations in its first iteration
+and was stopped. The cause was the extraction that each pass made of its
+input in the same session.
+
+Repairs
+-------
+
+The partition's first pass repaired hold at FF with a margin of 2 ps, the
+second setup and hold at SS. A margin of 6 ps had been tried first and
+found 3,323 scan hops under it, so it was stopped::
+
+    ECO before fast: setup 41.7 ps, hold -2.6 ps
+    [INFO RSZ-0032] Inserted 322 hold buffers.
+    ECO before slow: setup -6.6 ps, hold -2.6 ps
+    [INFO RSZ-0051] Resized 82 instances: 2 up, 0 up match, 0 down, 80 VT
+        final |  0 |  0 |  0 | +0.0% | -2.758 | -12.574 | rddata_pin[139]$_DFF_P_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Setup at SS was repaired by threshold swaps alone (lane outputs and
+``scan_out[5]``). Hold at the lane input pin registers at SS (-0.76 ps) was
+not repaired, since their setup share leaves no room for a delay.
+
+The top's first pass, at SS, balanced the core branches on the routes,
+split the clock leaves over the slew limit, and repaired slew, setup and
+hold. The second, at FF, repaired slew and hold::
+
+    ECO before slow: setup -134.4 ps, hold -20.0 ps
+    Core balance: top registers 724.9 ps, latest partition registers 706.9 ps
+    Core balance, after: top registers 710.2 ps, latest partition registers 716.6 ps
+    Clock leaves split: 23
+    [INFO RSZ-0051] Resized 33 instances: 0 up, 0 up match, 0 down, 33 VT
+    [INFO RSZ-0032] Inserted 63 hold buffers.
+    ECO before fast: setup 146.2 ps, hold -32.4 ps
+    [INFO RSZ-0032] Inserted 332 hold buffers.
+
+The leaves split were the 17 that carried the 177 clock pins over 60 ps at
+TT in the sign-off run, and six more between 55 and 60 ps at SS.
+
+Routing
+-------
+
+================= ============ ====================== ===================================
+level             nets routed  guides                 first iteration
+================= ============ ====================== ===================================
+partition         890          564,729 (every net)    731,664 violations at 30%
+partition         890          8,051 (routed nets' cleared) 731,689 violations at 30%
+top               932          324,307 (every net)    304,575 violations at 40%, 19.4 GB
+top               932          10,700 (routed nets' cleared) 304,589 violations at 40%
+================= ============ ====================== ===================================
+
+With every net's guides kept, track assignment laid new wires over all
+routed nets, so the guides of the nets that keep their wires are now
+cleared before detailed routing. That left the violation counts as they
+were. The partition's first iteration reached 30% in 25 minutes, so a
+routed pass would have taken hours, and both runs were stopped.
+
+Probes on the top's routed database, each with one net's wire removed, the
+other nets' guides cleared and the first iteration alone, found the cause:
+
+============================================ =====================
+edit before detailed routing                 violations at 20%
+============================================ =====================
+none                                         107
+nets renamed apart from instances            107
+``extract_parasitics``, no other edit        266,598
+the ECO's first pass, power pins connected   258,400
+============================================ =====================
+
+Extraction rewrites the routed wires in a form that the detailed router
+then misreads, and each ECO pass extracted its input before it edited and
+routed it. ``scripts/eco.tcl`` now extracts a pass's input in a session of
+its own (``ECO_EXTRACT_ONLY=1``), reads that SPEF in the repair session, and
+extracts again only after the database has been written.
+
+What is open
+------------
+
+No ECO result was routed in these runs, so the figures in the README remain
+those of the routed runs before the ECO. The partition's ECO was started
+again with the separate extraction.
