@@ -808,7 +808,10 @@ the nets of both, so that two corners cost one detailed routing.
 In the partition the first pass repairs hold at FF and the second setup and
 hold at SS. Both use the flow's hold margin of 2 ps. At 6 ps, which would
 cover what flat timing reads worse inside a partition, 3,323 scan hops fell
-under the margin at FF.
+under the margin at FF. A hold miss that no buffer mends, because its setup
+share leaves no room, takes the next slower threshold on the cell that
+drives the endpoint if setup still holds. The lane input registers' misses
+at SS are of this kind: their input buffers go from LVT to RVT.
 
 The top starts at SS, because it moves clock buffers. The core branches are
 balanced again on the routed tree, and a clock leaf whose slowest sink has

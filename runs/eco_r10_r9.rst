@@ -78,9 +78,29 @@ routed it. ``scripts/eco.tcl`` now extracts a pass's input in a session of
 its own (``ECO_EXTRACT_ONLY=1``), reads that SPEF in the repair session, and
 extracts again only after the database has been written.
 
+Partition, with the extraction apart
+------------------------------------
+
+The partition's passes were run again with each input extracted in a
+session of its own. The repairs came out as before, and the lane input
+hold misses at SS, which no buffer could mend, took the next slower
+threshold on their input buffers::
+
+    ECO before fast: setup 41.7 ps, hold -2.6 ps
+    [INFO RSZ-0032] Inserted 322 hold buffers.
+    ECO before slow: setup -6.6 ps, hold -2.6 ps
+    [INFO RSZ-0051] Resized 82 instances: 2 up, 0 up match, 0 down, 80 VT
+    ECO hold swap input260 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R: hold 5.5 ps, setup 26.5 ps
+    ECO hold swaps: 13
+    ECO nets to route again: 272
+
+The detailed router then saw the routed nets as they were: its first
+iteration counted 0 violations at 20% and 791 at 30%, against 731,689
+before, at about 15 minutes for each tenth of the die on ten threads.
+
 What is open
 ------------
 
-No ECO result was routed in these runs, so the figures in the README remain
-those of the routed runs before the ECO. The partition's ECO was started
-again with the separate extraction.
+No ECO result had been routed to the end when this record was written, so
+the figures in the README remain those of the routed runs before the ECO.
+The top's ECO has not been run again with the extraction apart.

@@ -27,3 +27,5 @@ chan_grt_r10,bod_chan,grt,-26.7,-3159.7,-19.4,0,-,-,-,rebuild of run 9 judged on
 top_grt_r9,bod_top,grt,-180.4,-504.2,-11.0,0,-,-,-,scan ports on the strip with repeaters: lane scan inputs +20.0; core tree out of balance on the routes; func_s -63.8; hold at FF
 chan_route_r10,bod_chan,finish,-4.7,-10.9,-2.6,0,0,10156,-,sign-off before ECO: F setup -4.7 (4); S output setup -12.2 (179); FF hold -2.6 (14 scan hops); 68% utilization
 top_route_r9,bod_top,finish,-87.1,-250.8,-36.1,0,0,-,35055,sign-off: F setup at partition 0 core scan inputs; FF hold into partition pins; no rebalance and no ECO
+chan_eco_r10,bod_chan,eco,-6.6,-195.2,-2.6,-,-,-,-,ECO repairs placed: 322 hold buffers at FF; 82 VT swaps for setup and 13 slower input buffers for hold at SS; first routings stopped at 731689 violations from in-session extraction
+top_eco_r9,bod_top,eco,-134.4,-,-32.4,-,-,-,-,ECO placed: core rebalance; 23 clock leaves split; 63+332 hold buffers; routing stopped at 304589 violations from in-session extraction; not repeated

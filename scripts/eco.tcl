@@ -158,6 +158,37 @@ if {"hold" in $::env(ECO_REPAIR)} {
   unset_dont_use [get_lib_cells HB*]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
   set_dont_use [get_lib_cells HB*]
+
+  # Hold misses that no buffer mends, since their setup share leaves no
+  # room for one, take the next slower threshold on the endpoint's driver
+  # where setup still holds.
+  set swapped 0
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  foreach miss $misses {
+    lassign $miss name before
+    set endpoint [get_pins $name]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $endpoint] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regsub {_SL$} $master _L slower] && ![regsub {_L$} $master _R slower]} continue
+    set library_cell [get_lib_cells -quiet */$slower]
+    if {[llength $library_cell] == 0} continue
+    replace_cell $cell [lindex $library_cell 0]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -through $driver] 0] slack]
+    if {$setup < 0 || $hold <= $before} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    } else {
+      puts [format "ECO hold swap %s %s to %s: hold %.1f ps, setup %.1f ps" \
+        [get_full_name $cell] $master $slower $hold $setup]
+      incr swapped
+    }
+  }
+  puts "ECO hold swaps: $swapped"
 }
 
 # Only new and resized cells move: the rest are locked around legalization.

@@ -10,9 +10,9 @@ spacing and decodes the devices' SEC-DED partial sums. The top adds the four
 partitions' partial sums and accumulates them into eight two-port SRAMs, which
 the host reads back.
 
-![bod_top after global routing, run top_grt_r9](runs/top_grt_r9.png)
+![bod_top routed, run top_route_r9](runs/top_route_r9.png)
 
-The picture is the top after global routing (run `top_grt_r9`): the four
+The picture is the routed top (run `top_route_r9`): the four
 partitions along the south edge and the eight SRAMs in four face-to-face
 pairs in the strip above them. At this scale the standard cells are too
 small to draw. `runs/chan_grt_r9_congestion.png` is the partition's
@@ -64,60 +64,65 @@ typical-only view. No ECO result is routed yet (`runs/eco_r10_r9.rst`).
 ## What is closed and what is open
 
 Nothing is signed off. The partition (run 10) is routed clean and has a
-GDS, and `signoff run` has reported on it in all three modes: lock,
+GDS, and its recorded `signoff run` is OPEN with slack alone open: lock,
 design, bench, coverage, mutants, gate-level simulation, size, equivalence,
-RTL match, structure, crossings, placement, grid, routing, antennas, power,
-IR drop, DRC, LVS, corners, parasitics, electrical, clocks, constraints and
-exceptions pass, slack misses by a few ps (below), and the record row waits
-for a whole run with `--record`. The
-partition's clock trees (`scripts/clock_tree_check.sh`) and its scan shift
-simulation pass on the routed database. The switching simulation, the
-four-state reset check, the proof of the core mux's select rules and both
-Murphi models pass on the frozen sources.
+RTL match, structure, crossings, placement, grid, routing, power, IR drop,
+DRC, LVS, corners, parasitics, electrical, clocks, constraints and
+exceptions pass. The partition's clock trees and its scan shift simulation
+pass on the routed database. The switching simulation, the four-state reset
+check, the proof of the core mux's select rules and both Murphi models pass
+on the frozen sources. A fresh clone passed CI (`.ci/run`, empty `HOME`) at
+commit `5e49fc6`.
 
 Open, in the order of the flow:
 
 * The partition misses slack by a few ps: setup at SS -4.7 ps in F
   (`scan_out[5]`) and -12.2 ps at 179 output ports in S, hold at SS -0.7 and
   -1.6 ps at lane input registers, and hold at FF -2.6 ps on 14 scan hops in
-  every mode. These are the routed ECO's work (`scripts/eco.tcl`, one corner
-  a pass). Its first pass repaired 77 setup and 78 hold endpoints and moved
-  230 nets, and was then killed for memory in its detailed routing, while
-  the top's detailed routing ran beside it (21 GB and 16 GB). It has not
-  completed, and its second pass (hold at FF) has not run.
+  every mode. The ECO (`scripts/eco.tcl`) repairs all of them before
+  routing: 322 hold buffers at FF, 82 threshold swaps for setup at SS, and
+  13 lane input buffers swapped to a slower threshold where a hold buffer
+  would not fit (hold +5.5 ps or more, setup +25 ps or more). Its first
+  routings were stopped: the extraction that each pass made of its own
+  input rewrote the routed wires in a form that the detailed router then
+  misread, with 300,000 to 730,000 violations in its first iteration
+  (`runs/eco_r10_r9.rst`). The passes now extract in a session of their
+  own; the partition's routing with that change is the run after this one.
 * The partition is at 68% utilization against 62%, nearly all of it hold
   delay on scan hops. Ordering each chain by clock arrival as well as
   location has not been tried.
-* The top (run 9) is routed clean and has a GDS, and `signoff run` has
-  reported on it in all three modes: lock, design, size,
-  bench, coverage, macros, placement, grid, equivalence, parasitics,
-  corners, power, gate-level simulation, IR drop, routing, antennas, LVS and
-  the RTL match and DRC (on 212 of 1,060 windows) pass, and all 35 chains shift through the routed netlists
-  (`scripts/scan_shift_top.sh`). Slack misses: setup at SS -87.1 ps in F at partition 0's core scan
-  inputs, hold at FF -36.1 ps into partition pins and at SS -19.7 ps at
-  `scan_in[29]`. Slew exceeds 320 ps on up to 118 scan enable pins at FF, and clock slew exceeds sign-off's 60 ps at TT on 177 of 6,336 clock pins (worst 141.1 ps). The mutation check passes.
-  Three host read tag bits are constant in the final netlist and are not
-  explained yet. The crossing list named `u_chan*.scan_out`, which the
-  final netlist does not show as a crossing; with the name out of the list
-  the crossings check passes (`--only crossings`). Constraints, coverage of
-  the constraints and exceptions pass. The final layout check passes every top
-  item. Flat timing ran, but the run's SPEF named 135 nets like their
-  repeaters, which left 3,278 drivers without parasitics, so its figures
-  are not a result (`runs/flat_r9_r10_summary.txt`).
-* At the top, the core tree was balanced on placement estimates and came
-  out 50 to 130 ps later at the top's registers than at the partitions' on
-  the global routes, which costs partition 0's core scan inputs 180 ps.
-  `scripts/core_rebalance.tcl` balances it again after global routing
-  (752.5 against 751.1 ps when tried on run 9's routes). Run 10, which
-  carried it, stopped at the end of global routing on a variable that the
-  hook did not see as global, and was not repeated; run 9, which is being
-  routed, does not have it. The ECO can apply it to a routed database
-  (`ECO_CORE_BALANCE=1`), which has not been tried.
+* The top (run 9) is routed clean and has a GDS, and `signoff run` reports
+  on it in all three modes. Slack misses: setup at SS -87.1 ps in F at
+  partition 0's core scan inputs, hold at FF -36.1 ps into partition pins
+  and at SS -19.7 ps at `scan_in[29]`. Slew exceeds 320 ps on up to 118 scan
+  enable pins at FF, and clock slew exceeds sign-off's 60 ps at TT on 177 of
+  6,336 clock pins (worst 141.1 ps), all on 17 leaves of the core tree.
+  The three constant host read tag bits are the readback flags that the
+  configuration holds low, and are listed. The level check waits for the
+  partition.
+* The top's ECO balances the core branches again on the routes, splits the
+  leaves over the clock slew limit (23 at 55 ps at SS), trims the shared
+  core root and the lane chains to the insertion limits, and repairs slew,
+  setup and hold at SS and FF. Its first pass placed these edits (before
+  the cause above was found, so its database was extracted); it has not
+  been routed.
 * Insertion misses its targets at the top: on the routed run 9 at SS the
-  core registers are at 724.6 ps mean (skew 101.2 ps) and the DFI slices at
-  433 to 438 ps, against 700 and 420 ps. The slices were balanced on a
-  latency that read 56 ps early with both corners loaded, which
-  `scripts/clock_balance.tcl` now corrects (run 10's tree, not routed).
+  core registers are at 724.6 ps mean in F (skew 101.2 ps) and the DFI
+  slices at 432.5 to 438.2 ps, against 700 and 420 ps; in shift the slices
+  are at 479.0 to 634.8 ps.
+* Flat timing across both routed levels misses setup at SS in F by
+  46.4 ps at partition 0's scan inputs and hold by 65.0 ps at
+  `scan_in[29]`, with 272.7 ps of core skew between the top's registers and
+  the partitions'. In shift it times the partitions' synchronizers on one
+  clock, which the partition's own shift constraints cut, and reads
+  -370.0 ps of hold there; that figure is no result. It also leaves clock
+  gates whose enable is held at 1 untimed in shift, where sign-off times
+  them.
+* The port check meets the PHYs' fixed 700 ps and 420 ps insertion at SS,
+  and misses output hold at FF by 237.0 ps at the host ports and about
+  131 ps at the DFI ports, since the tree there is some 240 ps faster than
+  the fixed figure. The specification gives one insertion for every
+  corner.
 * The flow's hold repair at the top loads both corners, in which the DFI
   slices' generated clock takes part of its latency from the wrong corner,
   so it inserts hold buffers that one-corner timing does not need (1,644
@@ -125,12 +130,9 @@ Open, in the order of the flow:
   over an hour on one port (`scan_out[22]`) that it could not mend.
 * The clock balance targets can overshoot by 5 to 25 ps, since the buffers
   are placed before legalization moves them.
-* The partition's detailed routing takes 3.6 hours, most of it in the
-  first three iterations, and the ECO's routing pass had reached only 20% of
-  its first iteration after 13 minutes, so a routed ECO costs about an hour.
-* Flat timing in scan shift does not see the rising edge of a clock gate
-  whose enable is held at 1, so it leaves the gated registers untimed in
-  that mode, where sign-off times them.
+* The partition's detailed routing takes 3.6 hours, and the ECO's first
+  routing iteration on the partition about 75 minutes, since every worker
+  loads its region's routed wires.
 
 Every open item stands in `signoff/pending` with its figure.
 
