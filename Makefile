@@ -113,10 +113,13 @@ $(addprefix top-,$(STAGES)): $(CHAN_ABSTRACT)
 # The top's ECO starts at the slow corner, since it moves clock buffers:
 # the core branches are balanced again on the routes (clock_balance.tcl),
 # and leaves whose slowest sink has over 55 ps of slew at SS, about 50 ps
-# at TT (run top_route_r9), are split. Slew, setup and hold are repaired
+# at TT (run top_route_r9), are split, and the shared core root and the
+# lane chains lose balancing buffers down to 697 ps and 417 ps of
+# insertion. Slew, setup and hold are repaired
 # there, placed only, and hold and slew at the fast corner, which routes
 # the nets of both passes.
-TOP_ECO_SLOW = $(ECO) ECO_CORNER=slow ECO_REPAIR="design setup hold" ECO_CORE_BALANCE=1 ECO_CLOCK_SLEW=55 ECO_ROUTE=0 \
+TOP_ECO_SLOW = $(ECO) ECO_CORNER=slow ECO_REPAIR="design setup hold" ECO_CORE_BALANCE=1 ECO_CLOCK_SLEW=55 \
+  ECO_CORE_LIMIT=697 ECO_LANE_LIMIT=417 ECO_ROUTE=0 \
   ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_slow.odb RUN_LOG_NAME_STEM=5_4_eco_slow run
 TOP_ECO_FAST = $(ECO) ECO_CORNER=fast ECO_REPAIR="design hold" ECO_INPUT=5_4_eco_slow.odb ECO_OUTPUT=5_4_eco.odb \
   RUN_LOG_NAME_STEM=5_4_eco_fast run

@@ -178,16 +178,7 @@ proc rebalance_core {} {
   # Balancing buffers on the top's branch, from the register tree's root up
   # to where the partitions' branch leaves it
   set regs_driver [[$block findNet core_clk_regs] getFirstOutput]
-  set branch {}
-  set net [[[$regs_driver getInst] findITerm A] getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} break
-    set inst [$driver getInst]
-    if {![string match clkbalance_* [$inst getName]]} break
-    lappend branch [$inst getName]
-    set net [[$inst findITerm A] getNet]
-  }
+  set branch [balance_chain [[$regs_driver getInst] getName]/A]
   set target [expr {max(700.0, $chan_latest)}]
   if {$top_mean > $target + 10 && [llength $branch]} {
     set per_buffer [expr {([latency [get_pins [lindex $branch 0]/Y] core_clk_f]
