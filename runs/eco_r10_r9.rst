@@ -98,6 +98,25 @@ The detailed router then saw the routed nets as they were: its first
 iteration counted 0 violations at 20% and 791 at 30%, against 731,689
 before, at about 15 minutes for each tenth of the die on ten threads.
 
+Top, with the extraction apart
+------------------------------
+
+The top's first pass was run again on run 9 with its input extracted apart,
+and with the insertion trims. It placed the same repairs and took one
+buffer from the core root and two from each lane chain::
+
+    Core balance, after: top registers 710.2 ps, latest partition registers 716.6 ps
+    Clock leaves split: 23
+    Core root: top registers 707.2 ps, latest partition registers 708.2 ps, 9 shared balancing buffers
+    Core root: 1 shared buffers removed, 15.2 ps each
+    Lane balance lane0_clk_f: partition 383.4 ps, slice 434.5 ps, 6 balancing buffers
+    Lane balance lane0_clk_f: 2 buffers removed, 15.6 ps each
+    ECO nets to route again: 276
+
+The lane trims put each slice near 403 ps against 420 ps, in F and S. Its
+second pass, which routes, has not been run: beside the partition's routing
+(23 GB) it would have left too little memory.
+
 What is open
 ------------
 

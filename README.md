@@ -87,7 +87,9 @@ Open, in the order of the flow:
   input rewrote the routed wires in a form that the detailed router then
   misread, with 300,000 to 730,000 violations in its first iteration
   (`runs/eco_r10_r9.rst`). The passes now extract in a session of their
-  own; the partition's routing with that change is the run after this one.
+  own. With that, the partition's routing counted 1,945 violations after
+  its first iteration, at about 37 minutes an iteration on ten threads, and
+  had not ended when this state was committed.
 * The partition is at 68% utilization against 62%, nearly all of it hold
   delay on scan hops. Ordering each chain by clock arrival as well as
   location has not been tried.
@@ -103,9 +105,9 @@ Open, in the order of the flow:
 * The top's ECO balances the core branches again on the routes, splits the
   leaves over the clock slew limit (23 at 55 ps at SS), trims the shared
   core root and the lane chains to the insertion limits, and repairs slew,
-  setup and hold at SS and FF. Its first pass placed these edits (before
-  the cause above was found, so its database was extracted); it has not
-  been routed.
+  setup and hold at SS and FF. Its first pass has placed these edits on
+  run 9 (one buffer off the core root, two off each lane chain, which puts
+  the slices near 403 ps); its second pass, which routes, has not run.
 * Insertion misses its targets at the top: on the routed run 9 at SS the
   core registers are at 724.6 ps mean in F (skew 101.2 ps) and the DFI
   slices at 432.5 to 438.2 ps, against 700 and 420 ps; in shift the slices
