@@ -23,11 +23,13 @@ congestion map on its global routes.
 The bench figures come from the sign-off bench check on the frozen sources.
 The partition's layout figures come from its run 10, made on the sources
 and flow settings of commit `bbd6ad4` (unchanged for the partition since),
-routed and finished to GDS (`runs/chan_route_r10.rst`) and checked by a
-whole `signoff run --record` of commit `c6965ff`, whose figures are in
-`runs/signoff.csv`. The top's figures come from its run 9, routed and
-finished to GDS on the routed partition's views and checked by
-`signoff run` (`runs/top_route_r9.rst`), where the last column names it;
+routed and finished to GDS (`runs/chan_route_r10.rst`). The top's figures
+come from its run 9, routed and finished to GDS on the routed partition's
+views (`runs/top_route_r9.rst`), where the last column names it. Each level
+was checked by a whole `signoff run --record` with the sign-off
+configuration of commit `5e49fc6`, whose figures are in `runs/signoff.csv`:
+both are SIGNOFF OPEN, every miss under its pending row. The rest of the
+figures come from the same routed databases;
 the rows that name `top_grt_r9` are read on its global routes with one
 corner loaded and are estimates. Flat timing, the port check and the top's
 clock trees in S and shift were run on both routed levels in this state,
@@ -93,8 +95,9 @@ Open, in the order of the flow:
 * The partition is at 68% utilization against 62%, nearly all of it hold
   delay on scan hops. Ordering each chain by clock arrival as well as
   location has not been tried.
-* The top (run 9) is routed clean and has a GDS, and `signoff run` reports
-  on it in all three modes. Slack misses: setup at SS -87.1 ps in F at
+* The top (run 9) is routed clean and has a GDS, and its recorded
+  `signoff run` is OPEN with slack, clocks, electrical and levels open; the
+  other 25 checks pass, DRC on 212 of 1,060 windows. Slack misses: setup at SS -87.1 ps in F at
   partition 0's core scan inputs, hold at FF -36.1 ps into partition pins
   and at SS -19.7 ps at `scan_in[29]`. Slew exceeds 320 ps on up to 118 scan
   enable pins at FF, and clock slew exceeds sign-off's 60 ps at TT on 177 of
