@@ -51,7 +51,7 @@ typical-only view. No ECO result is routed yet (`runs/eco_r10_r9.rst`).
 | hold at SS / FF, top | 0 | -19.7 ps at `scan_in[29]` / -36.1 ps on 146 endpoints into partition pins (missed) | `top_route_r9`, sign-off |
 | host ports in and out at 50% | met | host input registers -11.2 ps at SS in F | `top_grt_r9` |
 | DFI ports out and in at 40% | met | met in F and S at SS | `top_grt_r9` |
-| skew, lane / core | 80 ps / 100 ps | partition alone, routed, at SS: 37.9 / 23.8 ps; routed top at SS: DFI slices 8.6 to 12.4 ps, top's core registers 101.2 ps in F and S (missed); flat timing across top and partitions: lanes 41.7 to 69.6 ps, core tree 272.7 ps at SS and 226.1 ps at FF (missed) | `chan_route_r10`, `top_route_r9` (`scripts/clock_tree_check.sh`, `scripts/flat_timing.sh`) |
+| skew, lane / core | 80 ps / 100 ps | partition alone, routed, at SS: 37.9 / 23.8 ps; routed top at SS: DFI slices 8.6 to 12.4 ps, top's core registers 101.2 ps in F and S (missed); flat timing across top and partitions: lanes 41.7 to 75.9 ps, core tree 272.7 ps at SS and 226.1 ps at FF (missed) | `chan_route_r10`, `top_route_r9` (`scripts/clock_tree_check.sh`, `scripts/flat_timing.sh`) |
 | insertion, lane / core | 420 ps / 700 ps | partition alone, routed, mean at SS from its pins: 317.8 / 201.0 ps; routed top at SS: DFI slices 432.5 to 438.2 ps in F and S and 479.0 to 634.8 ps in shift, top's core registers 724.6 ps in F and 725.1 ps in S (missed) | `chan_route_r10`, `top_route_r9` (`scripts/clock_tree_check.sh`) |
 | timing across the hierarchy | met | flat, at SS in F: setup -46.4 ps (`scan_in[5]` into partition 0), hold -65.0 ps (`scan_in[29]`); at FF hold -44.8 ps; in shift hold -370.0 ps on partition synchronizers, which the flat session times on one clock (missed) | `top_route_r9` with `chan_route_r10` (`scripts/flat_timing.sh`) |
 | host and DFI ports against 700 / 420 ps | met | met at SS in F and S (worst setup 21.6 ps, hold 36.0 ps); at FF output hold -237.0 ps at the host ports and -129.8 to -132.7 ps at the DFI ports (missed) | `top_route_r9` with `chan_route_r10` (`scripts/clock_port_check.sh`) |
