@@ -96,7 +96,16 @@ threshold on their input buffers::
 
 The detailed router then saw the routed nets as they were: its first
 iteration counted 0 violations at 20% and 791 at 30%, against 731,689
-before, at about 15 minutes for each tenth of the die on ten threads.
+before. It ended three iterations with 1,945, 1,414 and (at 90% of the
+third) 1,398 violations, in 36, 36 and 16 minutes on ten threads, and
+stopped on a pin of a net that the ECO had not touched::
+
+    [ERROR DRT-1231] Pin u_ret_fifo.g_psum_entry\[8\].entry\[141\]$_DFF_P_/SE does not have access point
+    Error: eco.tcl, 267 DRT-1231
+
+The ECO now takes pins to route again (``ECO_REROUTE_PINS``), whose nets
+lose their wires with the touched ones, and the pass was started again with
+that pin's scan enable net among them.
 
 Top, with the extraction apart
 ------------------------------

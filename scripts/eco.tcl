@@ -231,6 +231,26 @@ foreach net [$block getNets] {
     incr touched
   }
 }
+# Nets named by ECO_REROUTE_PINS are routed again too: the router stopped
+# on their pins, untouched, with no access point (DRT-1231).
+if {[info exists ::env(ECO_REROUTE_PINS)]} {
+  foreach name [split $::env(ECO_REROUTE_PINS)] {
+    set slash [string last / $name]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO_REROUTE_PINS: no instance $inst_name"
+    }
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
 puts "ECO nets to route again: $touched"
 
 if {!$route} {

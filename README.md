@@ -90,8 +90,11 @@ Open, in the order of the flow:
   misread, with 300,000 to 730,000 violations in its first iteration
   (`runs/eco_r10_r9.rst`). The passes now extract in a session of their
   own. With that, the partition's routing counted 1,945 violations after
-  its first iteration, at about 37 minutes an iteration on ten threads, and
-  had not ended when this state was committed.
+  its first iteration and 1,398 late in its third, at 15 to 37 minutes an
+  iteration on ten threads, and then stopped on a scan enable pin that it
+  had not touched and found no access point for (DRT-1231). That net is now
+  routed again as well (`ECO_REROUTE_PINS`), and the routing was running
+  again when this state was committed.
 * The partition is at 68% utilization against 62%, nearly all of it hold
   delay on scan hops. Ordering each chain by clock arrival as well as
   location has not been tried.
