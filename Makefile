@@ -41,11 +41,14 @@ ECO_FAST = $(ECO) ECO_CORNER=fast ECO_REPAIR=hold ECO_ROUTE=0 ECO_INPUT=5_3_fill
   RUN_LOG_NAME_STEM=5_4_eco_fast run
 ECO_SLOW = $(ECO) ECO_CORNER=slow ECO_REPAIR="setup hold" ECO_INPUT=5_4_eco_fast.odb ECO_OUTPUT=5_4_eco.odb \
   RUN_LOG_NAME_STEM=5_4_eco_slow run
+# The router found no access point for this untouched pin after the
+# partition's ECO edits (DRT-1231), so its net is routed again with them.
+CHAN_REROUTE_PINS = u_ret_fifo.g_psum_entry\[8\].entry\[141\]$$_DFF_P_/SE
 $(CHAN_RESULTS)/5_4_eco.odb: $(CHAN_RESULTS)/5_3_fillcell.odb
 	$(CHAN) ECO_EXTRACT_ONLY=1 $(ECO_FAST) RUN_LOG_NAME_STEM=5_4_eco_fast_extract
 	$(CHAN) ECO_HOLD_MARGIN=2 $(ECO_FAST)
 	$(CHAN) ECO_EXTRACT_ONLY=1 $(ECO_SLOW) RUN_LOG_NAME_STEM=5_4_eco_slow_extract
-	$(CHAN) ECO_HOLD_MARGIN=2 $(ECO_SLOW)
+	ECO_REROUTE_PINS='$(CHAN_REROUTE_PINS)' $(CHAN) ECO_HOLD_MARGIN=2 $(ECO_SLOW)
 	cp $@ $(CHAN_RESULTS)/5_route.odb
 # The flow decides whether routing is out of date, so it is always asked.
 $(CHAN_RESULTS)/5_3_fillcell.odb: FORCE
