@@ -74,7 +74,7 @@ exceptions pass. The partition's clock trees and its scan shift simulation
 pass on the routed database. The switching simulation, the four-state reset
 check, the proof of the core mux's select rules and both Murphi models pass
 on the frozen sources. A fresh clone passed CI (`.ci/run`, empty `HOME`) at
-commit `5e49fc6`.
+commits `5e49fc6` and `5262689`.
 
 Open, in the order of the flow:
 
