@@ -48,14 +48,21 @@ set outside 850
 set held 60
 set slow_outside 1100
 
+# In S, core_clk runs at 1250 ps with 37.5 ps of uncertainty, so the share
+# leaves 112.5 ps at the core pins there against 120 ps in F. The flow has
+# one core clock at 1000 ps, so the core pins' budgets are 7.5 ps tighter
+# here to stand for S (run chan_r11: output setup -14.5 ps in S and -7.0 ps
+# in F at the core pins).
+set core_outside [expr {$outside + 7.5}]
+
 # Core interface
 set core_inputs [get_ports {core_reset clk_sel core_wr_valid core_wr_cmd* core_wr_data* core_drain_req}]
 set core_outputs [get_ports {clk_sel_done core_busy core_credit_wr* core_credit_bg* core_drained core_unexpected
                              core_psum_new* core_psum_valid core_psum_kind* core_psum_group* core_psum_seq*
                              core_psum_ecc* core_psum_data* core_rd_new* core_rd_valid core_rd_tag* core_rd_data*}]
-set_input_delay -max $outside {*}$core_clock $core_inputs
+set_input_delay -max $core_outside {*}$core_clock $core_inputs
 set_input_delay -min $held {*}$core_clock $core_inputs
-set_output_delay -max $outside {*}$core_clock $core_outputs
+set_output_delay -max $core_outside {*}$core_clock $core_outputs
 set_output_delay -min 0 {*}$core_clock $core_outputs
 
 # Pop pins
@@ -63,7 +70,7 @@ set_output_delay -min 0 {*}$core_clock $core_outputs
 # 300 ps of the cycle here, and the top, which drives them straight from
 # registers, the rest.
 set pop_inputs [get_ports {core_psum_pop core_rd_pop}]
-set_input_delay -max [expr {$outside - 150}] {*}$core_clock $pop_inputs
+set_input_delay -max [expr {$core_outside - 150}] {*}$core_clock $pop_inputs
 set_input_delay -min $held {*}$core_clock $pop_inputs
 
 # Lane interface, at both set points
@@ -97,9 +104,9 @@ set_input_delay -max $outside {*}$lane_clock $lane_scan_in
 set_input_delay -min $held {*}$lane_clock $lane_scan_in
 set_output_delay -max $outside {*}$lane_clock $lane_scan_out
 set_output_delay -min 0 {*}$lane_clock $lane_scan_out
-set_input_delay -max $outside {*}$core_clock $core_scan_in
+set_input_delay -max $core_outside {*}$core_clock $core_scan_in
 set_input_delay -min $held {*}$core_clock $core_scan_in
-set_output_delay -max $outside {*}$core_clock $core_scan_out
+set_output_delay -max $core_outside {*}$core_clock $core_scan_out
 set_output_delay -min 0 {*}$core_clock $core_scan_out
 
 # Scan controls

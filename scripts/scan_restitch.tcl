@@ -99,6 +99,10 @@ proc restitch_chain {index clock} {
     utl::error FLW 942 "Scan chain $index: no path from its last flop to scan_out\[$index\]."
   }
 
+  set port_box [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+
   # Leaves in the order of the old chain
   sta::find_timing
   set members [dict create]
@@ -131,6 +135,25 @@ proc restitch_chain {index clock} {
   while {1} {
     set group [dict get $members [lindex $current 0]]
     set start [expr {[llength $order] ? [lindex $order end] : [lindex $group 0]}]
+    # In the last leaf, the flop nearest scan_out is kept for the end, so
+    # that the chain leaves the partition over the shortest wire: the last
+    # hop of chain 5 ran from a flop across its leaf and missed output
+    # setup by 14.5 ps in S (run chan_r11).
+    set last {}
+    if {![llength $leaves]} {
+      set best 0
+      set nearest 1e18
+      for {set i 0} {$i < [llength $group]} {incr i} {
+        lassign [[lindex $group $i] getLocation] x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set best $i
+        }
+      }
+      set last [lindex $group $best]
+      set group [lreplace $group $best $best]
+    }
     while {[llength $group]} {
       set best 0
       set nearest 1e18
@@ -144,6 +167,9 @@ proc restitch_chain {index clock} {
       set start [lindex $group $best]
       lappend order $start
       set group [lreplace $group $best $best]
+    }
+    if {$last ne {}} {
+      lappend order $last
     }
     if {![llength $leaves]} break
 

@@ -5,8 +5,26 @@ set block [ord::get_db_block]
 # Buffers ahead of the core mux
 # As in the partition, the builder gives the clock pins a tree of their own
 # ahead of the mux, which only adds insertion. The mux's enable flops are
-# delayed again below, to the core registers' mean.
+# delayed again below, to the core registers' mean. scan_clk also reaches
+# the partitions' scan_clk pins across the die, so a buffer whose fanout
+# holds one of those pins stays: with it removed the port drove the four
+# pins directly, at 966.8 ps of slew at SS (run top_grt_r11d).
+proc premux_feeds_partition {inst} {
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[[$load getMaster] getName] eq "bod_chan"} {
+      return 1
+    }
+    if {[regexp {^(clkbuf|delaybuf)_} [$load getName]] && [premux_feeds_partition $load]} {
+      return 1
+    }
+  }
+  return 0
+}
 set premux_buffers {}
+set premux_kept {}
 foreach port {core_clk_f core_clk_s scan_clk} {
   set nets [list [$block findNet $port]]
   while {[llength $nets]} {
@@ -15,13 +33,18 @@ foreach port {core_clk_f core_clk_s scan_clk} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
-        lappend premux_buffers [$inst getName]
+        if {[premux_feeds_partition $inst]} {
+          lappend premux_kept [$inst getName]
+        } else {
+          lappend premux_buffers [$inst getName]
+        }
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
   }
 }
 puts "Buffers ahead of the core mux: $premux_buffers"
+puts "Buffers ahead of the core mux kept for partition pins: $premux_kept"
 if {[llength $premux_buffers]} {
   remove_buffers {*}$premux_buffers
 }
