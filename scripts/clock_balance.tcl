@@ -347,6 +347,7 @@ proc split_clock_leaves {limit} {
     incr split
   }
   puts "Clock leaves split: $split"
+  return $split
 }
 
 # Balancing buffers of a chain ahead of a partition clock pin, nearest the

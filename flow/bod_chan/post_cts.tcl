@@ -122,7 +122,11 @@ foreach {clock root} [list core_clk [lindex $roots 0] lane_clk_f [lindex $roots 
         continue
       }
       if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
+        # A buffer left without loads has no output net.
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
       } else {
         dict set ungated [string map {\\ {}} [$inst getName]] 1
       }

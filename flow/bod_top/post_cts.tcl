@@ -129,7 +129,7 @@ set chan_pins {}
 foreach entry $::parked_clock_pins {
   lassign $entry inst_name pin_name
   set inst [$block findInst $inst_name]
-  if {[[$inst getMaster] getName] eq "bod_chan"} {
+  if {[[$inst getMaster] getName] eq "bod_chan" && $pin_name eq "core_clk"} {
     set iterm [$inst findITerm $pin_name]
     lappend chan_pins [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
   }
@@ -170,6 +170,70 @@ foreach {side x first} [list west $west_x 0 east $east_x 2] {
     $iterm connect $pin_net
   }
 }
+
+# Scan clock to the partitions
+# The scan_clk pins sit in the channel east of each partition, halfway up.
+# A trunk of buffers at most 50 um apart runs from the scan port on the
+# east edge along the strip, above the core trunk, and at each channel two
+# buffers take the clock down to the pin. The pins are then delayed to one
+# arrival in the branch balance below.
+set scan_pins {}
+foreach entry $::parked_clock_pins {
+  lassign $entry inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {[[$inst getMaster] getName] eq "bod_chan" && $pin_name eq "scan_clk"} {
+    set iterm [$inst findITerm $pin_name]
+    lappend scan_pins [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
+  }
+}
+set scan_pins [lsort -integer -decreasing -index 0 $scan_pins]
+set scan_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set scan_bterm [$block findBTerm scan_clk]
+set scan_box [[lindex [$scan_bterm getBPins] 0] getBBox]
+set scan_trunk_y [expr {$trunk_y + [ord::microns_to_dbu 6.0]}]
+set scan_step [ord::microns_to_dbu 50.0]
+set channel_offset [ord::microns_to_dbu 3.0]
+set scan_index 0
+proc scan_clock_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $::scan_clock_master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+set ::scan_clock_master $scan_master
+# From the port down the east edge to the trunk's row
+set x [expr {[$scan_box xMin] - [ord::microns_to_dbu 2.0]}]
+set y [$scan_box yMin]
+set net [$scan_bterm getNet]
+while {$y - $scan_trunk_y > $scan_step} {
+  set y [expr {$y - $scan_step}]
+  set net [scan_clock_buffer scan_trunk_[incr scan_index] $x $y $net]
+}
+set y $scan_trunk_y
+foreach entry $scan_pins {
+  lassign $entry pin_x pin_y iterm
+  set channel_x [expr {min($pin_x + $channel_offset, [$scan_box xMin] - $channel_offset)}]
+  # West along the trunk to the channel
+  while {$x - $channel_x > $scan_step} {
+    set x [expr {$x - $scan_step}]
+    set net [scan_clock_buffer scan_trunk_[incr scan_index] $x $y $net]
+  }
+  set x $channel_x
+  set net [scan_clock_buffer scan_trunk_[incr scan_index] $x $y $net]
+  # Down the channel to the pin
+  set inst_name [[$iterm getInst] getName]
+  set drop [scan_clock_buffer scan_drop_${inst_name}_0 $x [expr {($y + $pin_y) / 2}] $net]
+  set drop [scan_clock_buffer scan_drop_${inst_name}_1 $x [expr {$pin_y + [ord::microns_to_dbu 2.0]}] $drop]
+  $iterm disconnect
+  $iterm connect $drop
+}
+puts "Scan clock trunk: $scan_index buffers, [llength $scan_pins] partition pins"
+
 odb::dbNet_destroy [$block findNet core_clk_parked]
 
 # The port budgets count from the mean arrival at the registers, which only
@@ -191,9 +255,14 @@ source $::env(PROJECT_DIR)/scripts/clock_balance.tcl
 
 # Leaves over 75 ps of slew at SS, about 50 ps at TT, are split here
 # rather than after routing. The builder's leaves of 20 within 40 um still
-# left one at 101.4 ps (run top_cts_r11c).
-split_clock_leaves 75
-estimate_parasitics -placement
+# left one at 101.4 ps (run top_cts_r11c), whose sinks spread over 150 um
+# of the north edge, so that one split left its near half at 97.2 ps (run
+# top_cts_r12a). Leaves are split again until none is over the limit.
+for {set round 0} {$round < 4} {incr round} {
+  set split [split_clock_leaves 75]
+  estimate_parasitics -placement
+  if {!$split} break
+}
 
 set core_latency [view_latency core_clk]
 set lane_latency [view_latency lane_clk_f]
@@ -224,6 +293,15 @@ set core_mean [mean_arrival $top_registers core_clk_f]
 foreach branch {f s} {
   set enables [get_pins u_clk_mux.u_mux.enable_${branch}*/CLK]
   delay_to $enables $enables core_clk_$branch [expr {$core_mean - 10}]
+}
+
+# The partitions' scan_clk pins come to one arrival, that of the lane pins
+# or the latest of them if that is later, so that in shift each lane tree
+# and its DFI slice start as they do in F.
+set scan_clock_pins [get_pins u_chan*/scan_clk]
+set scan_target [expr {max(405 - $lane_latency, [max_arrival $scan_clock_pins scan_clk])}]
+foreach pin $scan_clock_pins {
+  delay_to $pin [list $pin] scan_clk $scan_target
 }
 
 foreach n {0 1 2 3} {

@@ -25,7 +25,10 @@ foreach inst [get_cells -hierarchical *u_icg] {
 # 100 ps apart and the SRAMs 140 ps after the registers (run top_route_r9).
 # They are parked on a net without a driver here and joined after the tree:
 # the partitions on a matched trunk, each SRAM clock on a leaf driver of its
-# own.
+# own. The partitions' scan_clk pins, in the channels east of each
+# partition, are parked too: the builder reached them from the scan port
+# over wires across the partitions, which gave 966.8 ps of slew at
+# u_chan0/scan_clk (run top_grt_r11d). They get a repeated trunk instead.
 set block [ord::get_db_block]
 set parked [odb::dbNet_create $block core_clk_parked]
 set ::parked_clock_pins {}
@@ -33,7 +36,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if {($master eq "bod_chan" && $pin eq "core_clk") || ($master eq "fakeregfile_128x64" && [string match *clk $pin])} {
+    if {($master eq "bod_chan" && $pin in {core_clk scan_clk}) || ($master eq "fakeregfile_128x64" && [string match *clk $pin])} {
       lappend ::parked_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
       $iterm disconnect
       $iterm connect $parked
