@@ -44,13 +44,14 @@ $(addprefix chan-,$(STAGES)):
 # Timing ECO on the routed database (scripts/eco.tcl), between detailed
 # routing and the finish stage, one corner a pass, each pass's input
 # extracted in a session of its own: hold at the fast corner,
-# placed only, then setup and hold at the slow corner, which routes the
-# nets of both passes. A hold margin of 2 ps, as in the flow: at 6 ps the
+# placed only, then slew, setup and hold at the slow corner, which routes
+# the nets of both passes. The partition's global-route step repairs
+# nothing (flow/bod_chan/config.mk), so slew is first repaired here. A hold margin of 2 ps, as in the flow: at 6 ps the
 # fast pass found 3,323 scan hops under it and began to buffer them all.
 ECO = RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl
 ECO_FAST = $(ECO) ECO_CORNER=fast ECO_REPAIR=hold ECO_ROUTE=0 ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_fast.odb \
   RUN_LOG_NAME_STEM=5_4_eco_fast run
-ECO_SLOW = $(ECO) ECO_CORNER=slow ECO_REPAIR="setup hold" ECO_INPUT=5_4_eco_fast.odb ECO_OUTPUT=5_4_eco.odb \
+ECO_SLOW = $(ECO) ECO_CORNER=slow ECO_REPAIR="design setup hold" ECO_INPUT=5_4_eco_fast.odb ECO_OUTPUT=5_4_eco.odb \
   RUN_LOG_NAME_STEM=5_4_eco_slow run
 # The router found no access point for this untouched pin after the
 # partition's ECO edits (DRT-1231), so its net is routed again with them.

@@ -325,10 +325,16 @@ proc split_clock_leaves {limit} {
     set far [expr {[lindex [$driver getAvgXY] $axis] < $median ? $high : $low}]
 
     # The copy of the leaf buffer at the far half's centre
+    # A leaf split before takes the next free suffix.
     set buffer [$driver getInst]
-    set name [$buffer getName]_split
+    set suffix _split
+    for {set n 1} {[$block findInst [$buffer getName]$suffix] ne "NULL"
+                   || [$block findNet [$net getName]$suffix] ne "NULL"} {incr n} {
+      set suffix _split$n
+    }
+    set name [$buffer getName]$suffix
     set copy [odb::dbInst_create $block [$buffer getMaster] $name]
-    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    set copy_net [odb::dbNet_create $block [$net getName]$suffix]
     $copy_net setSigType CLOCK
     if {[$net getNonDefaultRule] ne "NULL"} {
       $copy_net setNonDefaultRule [$net getNonDefaultRule]

@@ -4,7 +4,7 @@
 # global routes the top's registers came out 76 ps later than there, and the
 # partitions' core pins 3 to 58 ps later, unevenly (run top_grt_r9), which
 # put the partitions' registers up to 130 ps ahead of the top's. The
-# branches are balanced again here, and timing is repaired again.
+# branches are balanced again here.
 
 source $::env(PROJECT_DIR)/scripts/clock_balance.tcl
 set ::balance_parasitics -global_routing
@@ -22,12 +22,6 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-# Repair after the new balance
-global_route -start_incremental
-repair_timing_helper -setup
-unset_dont_use [get_lib_cells HB*]
-repair_timing_helper -hold -max_buffer_percent 10
-set_dont_use [get_lib_cells HB*]
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+# Timing is repaired by the ECO on the routed top, with the constraints
+# read on its parasitics; here their port budgets still name the registers
+# chosen at the tree step.

@@ -18,15 +18,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Port delays follow the mean clock arrival once the tree is built.
-if {$tree_built} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(TIMING_SDC)
-if {$tree_built} {
-  set_propagated_clock [all_clocks]
-}
-
 # Parasitics extracted after routing, from the global routes before it,
 # else from placement. The global routes are the guides kept in the
 # database. Guides read back from route.guide lack their vias (GRT-0008),
@@ -41,6 +32,19 @@ if {$stage eq "6_final"} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics placement
+}
+# The port budgets name the register nearest the mean arrival when the
+# constraints are read, so they are read on these parasitics: read before
+# them, at the global route of run chan_r12 they named a register 78 ps
+# after the mean and read -65 ps of input setup that was not there.
+
+# Port delays follow the mean clock arrival once the tree is built.
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(TIMING_SDC)
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
 }
 
 set mode [file rootname [file tail $::env(TIMING_SDC)]]

@@ -79,8 +79,15 @@ export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 2
 
 # Global routing
-# Clock nets are kept on M4 to M6, near the M5 estimate of the tree, and
-# timing is repaired again on the global routes.
+# Clock nets are kept on M4 to M6, near the M5 estimate of the tree. The
+# flow's repair here is left out: it times the ports against the register
+# that the constraints named at the tree step, on placement estimates,
+# and on the global routes that register came 78 ps after the mean (run
+# chan_r12), so that the repair added 757 hold buffers and read -60.9 ps
+# of setup that timing on the routes' own mean did not show. Slew, setup
+# and hold are repaired after detailed routing instead, by the ECO, which
+# reads the constraints on the extracted parasitics.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 

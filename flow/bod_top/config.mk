@@ -89,3 +89,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
 # the 64 that slew repair had just put on them (run top_grt_r7).
 export SKIP_BUFFER_REMOVAL = 1
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
+# The flow's repair here times the ports against the registers that the
+# constraints named at the tree step, on placement estimates, which the
+# global routes move (in the partition by 78 ps, run chan_r12). The core
+# branches are balanced again here (scripts/core_rebalance.tcl), and slew,
+# setup and hold are repaired by the ECO on the routed top, which reads the
+# constraints on its extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
