@@ -356,6 +356,51 @@ proc split_clock_leaves {limit} {
   return $split
 }
 
+# Leaf inputs over the limit (ps) get a repeater halfway from their driver.
+# A leaf placed far from its parent, such as one among the host registers on
+# the north edge, is fed over a long wire: clkbuf_leaf_86_core_clk read
+# 133.1 ps at its input at the tree step and 189.3 ps on the global routes
+# (runs top_cts_r12a, top_grt_r12c), and its registers came last. The
+# repeater drives the leaf buffers that stand within 5 um of it, so that
+# a leaf and its split copies move together.
+proc repeat_leaf_inputs {limit} {
+  set block [ord::get_db_block]
+  set done {}
+  set count 0
+  set near [ord::microns_to_dbu 5.0]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [$net getName] in $done} continue
+    set slew [get_property [get_pins [$inst getName]/A] slew_max]
+    if {$slew <= $limit} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$inst getLocation] lx ly
+    lassign [lrange [$driver getAvgXY] 1 2] dx dy
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $lx) + abs($y - $ly) <= $near} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set location [list [ord::dbu_to_microns [expr {($lx + $dx) / 2}]] [ord::dbu_to_microns [expr {($ly + $dy) / 2}]]]
+    insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins $loads -location $location \
+      -buffer_name clkbuf_leaf_input_$count -net_name clknet_leaf_input_$count
+    # insert_buffer appends a number to the net name, so the new net is
+    # found from the leaf's input.
+    [[$inst findITerm A] getNet] setSigType CLOCK
+    puts [format "Clock leaf input %s: %.1f ps of slew, %d leaf buffers on a repeater at %.1f %.1f" \
+      [$inst getName] $slew [llength $loads] {*}$location]
+    lappend done [$net getName]
+    incr count
+  }
+  puts "Clock leaf inputs repeated: $count"
+  return $count
+}
+
 # Balancing buffers of a chain ahead of a partition clock pin, nearest the
 # pin first
 proc balance_chain {pin} {

@@ -258,6 +258,9 @@ source $::env(PROJECT_DIR)/scripts/clock_balance.tcl
 # left one at 101.4 ps (run top_cts_r11c), whose sinks spread over 150 um
 # of the north edge, so that one split left its near half at 97.2 ps (run
 # top_cts_r12a). Leaves are split again until none is over the limit.
+# A leaf fed over a long wire first gets a repeater on its input.
+repeat_leaf_inputs 75
+estimate_parasitics -placement
 for {set round 0} {$round < 4} {incr round} {
   set split [split_clock_leaves 75]
   estimate_parasitics -placement
