@@ -10,6 +10,9 @@ CHAN_ABSTRACT_SOURCE ?= 6_final
 
 # BUILD_DIR keeps trial runs apart from the main work areas.
 BUILD_DIR ?= build
+# The stage of the partition whose views the top is built on up to its
+# routing
+EARLY_VIEWS_SOURCE ?= 5_1_grt
 CHAN_RESULTS = $(BUILD_DIR)/bod_chan/results/asap7/bod_chan/base
 TOP_RESULTS = $(BUILD_DIR)/bod_top/results/asap7/bod_top/base
 
@@ -38,8 +41,9 @@ STAGES = synth floorplan place cts grt route
 all: top-finish
 
 # Partition
-$(addprefix chan-,$(STAGES)):
+$(addprefix chan-,$(filter-out grt,$(STAGES))):
 	$(CHAN) $(@:chan-%=%)
+chan-grt: $(CHAN_RESULTS)/5_1_grt_repaired.odb
 
 # Timing ECO on the routed database (scripts/eco.tcl), between detailed
 # routing and the finish stage, one corner a pass, each pass's input
@@ -84,12 +88,33 @@ $(CHAN_ABSTRACT) &: $(CHAN_RESULTS)/$(CHAN_ABSTRACT_SOURCE).odb
 chan-abstract: $(CHAN_ABSTRACT)
 
 # CI builds the top's floorplan on views of the placed partition
-# (EARLY_VIEWS_SOURCE=3_place).
-EARLY_VIEWS_SOURCE ?= 5_1_grt
+# (EARLY_VIEWS_SOURCE=3_place, set at the head of this file).
 GRT_VIEW = $(CHAN) NUM_CORES=2 ABSTRACT_SOURCE=$(EARLY_VIEWS_SOURCE) ABSTRACT_DIR=$(GRT_VIEWS) \
   RUN_SCRIPT=$(CURDIR)/scripts/chan_abstract.tcl
+ifeq ($(EARLY_VIEWS_SOURCE),5_1_grt)
+$(CHAN_RESULTS)/5_1_grt.odb: $(CHAN_RESULTS)/5_1_grt_repaired.odb
+else
 $(CHAN_RESULTS)/$(EARLY_VIEWS_SOURCE).odb: FORCE
-	$(CHAN) NUM_CORES=$(CHAN_CORES) $(if $(filter 3_place,$(EARLY_VIEWS_SOURCE)),place,grt)
+	$(CHAN) NUM_CORES=$(CHAN_CORES) place
+endif
+
+# Repair on the global routes, one corner a pass (scripts/grt_repair.tcl),
+# in place of the flow's own there (flow/bod_chan/config.mk): slew, setup
+# and hold at the slow corner after the ungated registers are balanced
+# again, then hold at the fast corner. The repaired database takes the
+# place of the flow's 5_1_grt.odb, from which the flow routes.
+CHAN_GRT_REPAIR = $(CHAN) NUM_CORES=$(CHAN_CORES) RUN_SCRIPT=$(CURDIR)/scripts/grt_repair.tcl \
+  GRT_REPAIR_LAYERS=$(CURDIR)/flow/bod_chan/pre_global_route.tcl
+$(CHAN_RESULTS)/5_1_grt_unrepaired.odb:
+	$(CHAN) NUM_CORES=$(CHAN_CORES) grt
+	cp $(CHAN_RESULTS)/5_1_grt.odb $@
+$(CHAN_RESULTS)/5_1_grt_repaired.odb: $(CHAN_RESULTS)/5_1_grt_unrepaired.odb
+	$(CHAN_GRT_REPAIR) GRT_REPAIR_CORNER=slow GRT_REPAIR="design setup hold" \
+	  GRT_REPAIR_BALANCE=$(CURDIR)/scripts/chan_ungated_balance.tcl GRT_REPAIR_INPUT=5_1_grt_unrepaired.odb \
+	  GRT_REPAIR_OUTPUT=5_1_grt_slow.odb RUN_LOG_NAME_STEM=5_1_grt_repair_slow run
+	$(CHAN_GRT_REPAIR) GRT_REPAIR_CORNER=fast GRT_REPAIR=hold GRT_REPAIR_INPUT=5_1_grt_slow.odb \
+	  GRT_REPAIR_OUTPUT=5_1_grt_repaired.odb RUN_LOG_NAME_STEM=5_1_grt_repair_fast run
+	cp $@ $(CHAN_RESULTS)/5_1_grt.odb
 $(GRT_ABSTRACT) &: $(CHAN_RESULTS)/$(EARLY_VIEWS_SOURCE).odb
 	mkdir -p $(GRT_VIEWS)
 	$(GRT_VIEW) ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_grt_slow run
