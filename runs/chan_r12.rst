@@ -1,0 +1,94 @@
+bod_chan, run 12
+================
+
+Run 12 rebuilds the partition of run 11 from its global placement, with
+these changes, each at the cause of a miss of run 11:
+
+* ``scan_en`` regions of 12 um (120 regions), since the 24 um regions of
+  run 11 held some 450 enable pins each and left 523 of them over the
+  320 ps slew limit at sign-off.
+* The flow's budgets at the core pins are 7.5 ps tighter, to stand for S
+  (core_clk at 1250 ps with 37.5 ps of uncertainty leaves 112.5 ps of the
+  150 ps share, against 120 ps in F): run 11 missed output setup in S by
+  14.5 ps and in F by 7.0 ps.
+* Each chain ends, within its last leaf, on the flop nearest its
+  ``scan_out`` pin. In this run the last flop of chain 5 stayed the same.
+
+Tree step
+---------
+
+The tree step inserted 527 hold buffers (577 in run 11), and its setup
+repair ended at -20.5 ps at ``scan_out[5]`` (61 endpoints; -23.1 ps and 28
+in run 11). The clock tree check on placement estimates reads the lane
+tree at 338.1 to 366.4 ps (28.3 ps of skew) and the core tree at 206.3 to
+232.5 ps.
+
+The first attempt stopped in ``flow/bod_chan/post_cts.tcl`` (``invalid
+command name "NULL"``): the walk over the ungated registers' subtree met a
+buffer without loads. The walk now passes over it.
+
+Global route: the flow's repair against stale budgets
+-----------------------------------------------------
+
+Global routing had no overflow (M2 64.3%, M3 64.1%, M4 50.6%, M5 33.7%,
+M6 15.1% of the capacity left after the adjustments). The flow's own
+repair there then ended far from run 11::
+
+    final | 0 | 225 |  85 | 0 | 0 | +0.1% | -60.919 | -1152.3 | -1155.4 | 265 | scan_out[4]
+    final | 0 | 757 |   0 |   +0.6% | -13.115 | -341.975 | rddata_pin[0]$_DFF_P_/D
+
+The cause is in the constraints that the flow reads there. The port
+budgets count from the register nearest the mean clock arrival, and the
+flow's global-route step reads the constraints written at the tree step,
+whose budgets name the register chosen on placement estimates. Here that
+register was ``u_ret_fifo.g_psum_entry[12].entry[10]``, on a gated branch
+that came 78 ps later on the routes (454.4 ps against a mean of 376.5 ps),
+so every lane port budget moved by that much. The project's own timing
+report had the same fault (it read the constraints before the
+parasitics), which it now avoids. Read on the routes' own parasitics, one
+corner loaded:
+
+============================== ============ ============ ============
+global routes, before repair    F, SS        S, SS        F, FF
+============================== ============ ============ ============
+setup                          -37.3 ps     -44.8 ps     -
+hold                           -54.2 ps     -54.2 ps     -77.8 ps (432)
+============================== ============ ============ ============
+
+The hold misses are on scan hops and paths into the registers of three
+gated branches (``u_ret_fifo.g_psum_entry[12]``, ``[16]`` and ``[17]``),
+whose clocks came up to 70 ps later on the routes than at the tree step:
+the lane tree reads 348.0 to 449.5 ps there (101.6 ps of skew, 28.3 ps at
+the tree step), with 159.2 ps of slew at
+``clkbuf_2_3_0_u_ret_fifo.g_psum_entry[17].entry_clk/A`` and 75.8 ps of
+delay in the leaf ``clkbuf_leaf_10_net713`` that feeds four clock gates.
+A likely cause, not checked, is that the tree step estimates clock wire
+on M5 alone, while the routes put the horizontal runs on M4 and M6. This
+is not yet mended.
+
+The flow's repair at global routing is now left out
+(``SKIP_INCREMENTAL_REPAIR``), and ``scripts/grt_repair.tcl`` repairs the
+global routes instead, one corner a pass, with the design loaded without
+constraints, the routes' parasitics estimated and the constraints read on
+them. The slow pass first balances the ungated registers again
+(``scripts/chan_ungated_balance.tcl``, the tree step's own balance), then
+repairs slew, setup and hold; the fast pass repairs hold::
+
+    Global-route repair before slow: setup -37.3 ps
+    Global-route repair before slow: hold -54.2 ps
+    Balance: 1 buffers ahead of clkbuf_regs_2_lane_clk_f/A, mean arrival 372.8 ps against 369.9 ps
+    [INFO RSZ-0038] Inserted 70 buffers in 37 nets.
+        final | 0 | 142 | 0 | 0 | 0 | +0.0% | -13.305 | -14.8 | -14.8 | 3 | rddata_valid_pin$_SDFF_PP0_/D
+    [INFO RSZ-0032] Inserted 61 hold buffers.
+    Global-route repair after slow: setup -13.6 ps
+    Global-route repair after slow: hold -7.1 ps
+    Global-route repair before fast: hold -44.3 ps
+    [INFO RSZ-0032] Inserted 255 hold buffers.
+    Global-route repair after fast: hold 2.0 ps
+
+What is left at SS is at the lane input pin registers: setup -13.3 ps at
+``rddata_valid_pin`` (3 endpoints) and hold -7.5 ps at ``rddata_pin[0]``,
+both sides of the window that the partition's 150 ps share and the
+top's 60 ps of hold leave those inputs.
+
+Detailed routing started at 16:17 on nine threads.
