@@ -469,7 +469,13 @@ partitions     a trunk above the partition row: one BUFx16f at its centre,
 SRAMs          each clock pin has a copy of its nearest leaf buffer, placed
                beside that leaf and fed from its input, so the SRAM is clocked
                at the leaves' level
-top registers  the builder's tree
+top registers  the builder's tree. A leaf whose input is over 75 ps of slew
+               at SS gets a repeater halfway from its driver, and a leaf over
+               75 ps at its sinks is split, again until none is over
+               (``scripts/clock_balance.tcl``)
+partition      a trunk of BUFx12f at most 50 um apart from the east scan port
+scan pins      along the strip, with two buffers down each channel to the
+               ``scan_clk`` pin; the pins are delayed to one arrival
 ============== ===============================================================
 
 The partitions' registers lie behind their pins by the partition's own
@@ -488,7 +494,15 @@ mux, and they are delayed to the mean of the registers behind it
 (``scripts/clock_balance.tcl``).
 
 The tree step works on placement estimates. After global routing the
-chains are measured on the routes (``scripts/core_rebalance.tcl``). While
+chains are measured on the routes (``scripts/core_rebalance.tcl``).
+Timing is repaired there on the routes' own parasitics, with the
+constraints read on them (``scripts/grt_repair.tcl``, one corner a pass),
+not by the flow's repair at global routing: that one times the ports
+against the registers that the constraints named at the tree step, and
+the routes move those registers away from the mean (78 ps in the
+partition's run 12). The partition's ungated registers are balanced
+again there as at the tree step. At the top this step is not yet in the
+flow, and its repair waits for the ECO. While
 both branches are more than 8 ps late, the shared chain loses buffers, and
 then each branch's own chain loses or gains buffers until it is within 8 ps
 of its target. The ECO does the same on the routed tree. With both corners
