@@ -36,3 +36,8 @@ top_cts_r11b,bod_top,cts,-,-,-,-,-,-,-,shared chain ahead of the split: hold rep
 top_grt_r11c,bod_top,grt,-,-,-48.5,0,-,-,-,trunk with a buffer at each pin: core registers 693.6 ps mean with 98.2 ps skew at SS on placement estimates (one leaf at 101.4 ps of slew); 5429 hold buffers at the tree step; global route without overflow (M2 14.1% to M7 0.5% of capacity); stopped in the flow's hold repair at global route (1486 endpoints) for the leaf split
 top_grt_r11d,bod_top,grt,-121.0,-657.7,-32.2,0,-,-,-,leaf over 75 ps split at the tree step; on the global routes after the rebalance core registers 689.2 ps mean at SS and partitions within 9 ps; skew 160.3 ps and 143.3 ps of clock slew from the split leaf's copy fed over a long input wire (251.9 ps); 5493 + 2610 + 29 hold buffers; setup at scan_out[7]
 chan_route_r11,bod_chan,finish,-4.2,-,-2.6,0,0,9440.7,44473,sign-off slack alone (no ECO): F setup -4.2 (1); S setup -12.7 (16); output setup -7.0 F and -14.5 S (scan_out[5]); FF hold -2.6 on 3 scan hops; no SS hold miss; 57.57% utilization; electrical fails on 522 SE pins behind 24 um regions (451 ps)
+chan_cts_r12,bod_chan,cts,-20.5,-279.1,-4.2,-,-,-,-,12 um scan_en regions (120); core pin budgets 7.5 ps tighter for S; 527 hold buffers at the tree step (577 in r11); lane tree 338.1 to 366.4 ps at SS on placement estimates
+chan_grt_r12_flow,bod_chan,grt,-60.9,-1155.4,-13.1,0,-,-,-,flow's repair on the budgets named at the tree step (reference register 78 ps after the routes' mean): 85 setup and 757 hold buffers; discarded
+chan_grt_r12,bod_chan,grt,-13.6,-14.8,-7.1,0,-,-,-,flow repair left out; on the routes' own mean before repair F -37.3 S -44.8 hold SS -54.2 FF -77.8 (gated branches of u_ret_fifo up to 70 ps late; lane skew 101.6 ps); scripts/grt_repair.tcl: 1 ungated balance buffer 70 slew 142 resized 61+255 hold; left at lane input pin registers
+top_cts_r12a,bod_top,cts,-,-,-,-,-,-,-,one split of clkbuf_leaf_86 (sinks over 150 um of the north edge): core skew 101.4 ps on placement estimates; 5429 hold buffers
+top_grt_r12c,bod_top,grt,-27.1,-117.9,-,0,-,-,-,scan_clk pins on a repeated trunk: 47.0 ps of slew (966.8 in r11d); splits repeated; flow repair left out; core registers 696.3 ps mean with 126.2 ps skew (leaf 86 input 189.3 ps); partitions 703.8 ps after the rebalance; 5452 hold buffers at the tree step
