@@ -77,25 +77,34 @@ results are OPEN: the partition with slack alone open, the top with slack,
 clocks, electrical and levels open, every other check passing. The
 switching simulation, the four-state reset check, the proof of the core
 mux's select rules and both Murphi models pass on the frozen sources. A
-fresh clone passed CI (`.ci/run`, empty `HOME`) at commits `4f62d2b`, `a40bf58` and `3576de6`.
+fresh clone passed CI (`.ci/run`, empty `HOME`) at commits `4f62d2b`, `a40bf58`, `3576de6` and `a5ec4cf` (the last with one core).
 
-Run 11 rebuilds both levels with the closure work below, at its causes
-(`runs/chan_r11.rst`, `runs/top_r11.rst`). The partition of run 11 is routed with no violation left (3 h 3 min on nine threads) and finished to GDS, at 57.57% utilization, and its seven chains shift through the routed netlist. Sign-off's slack, electrical, placement and size checks were run on it (`runs/chan_r11.rst`), the rest not yet. The top of run 11 reaches global routing on the partition's global-route views, and is not routed.
+Runs 11 and 12 rebuild both levels with the closure work below, at its
+causes (`runs/chan_r11.rst`, `runs/top_r11.rst`, `runs/chan_r12.rst`,
+`runs/top_r12.rst`). The partition of run 11 is routed with no violation
+left and finished to GDS, and sign-off's slack, electrical, placement and
+size checks were run on it. Run 12 takes the partition again from global
+placement (12 um `scan_en` regions) and repairs its global routes with the
+constraints read on them; its detailed routing was running when this was
+written. The top of run 12 is routed on the partition's global-route views
+of run 11, and has not had its ECO on final views. No level of run 12 has
+been through `signoff run`.
 
-| class of miss | what run 11 changes | state |
+| class of miss | what runs 11 and 12 change | state |
 |---|---|---|
-| core clock across the hierarchy | the partitions' core pins on a matched trunk with a buffer beside each pin, the SRAM clocks on leaf-level drivers, one shared balance chain after the mux and a short one for the earlier branch, balanced again on the global routes | on the top's global routes at SS the top's registers are at 689.2 ps mean and the partitions' within 9 ps of them; flat timing needs both levels routed |
-| clock slew | the top's leaves at 20 registers within 40 um, and leaves over 75 ps at SS split at the tree step | one split leaf still reads 143.3 ps at SS on the global routes, because its copy was fed over a long input wire (251.9 ps); the copy now sits beside its leaf, which the next top run will show |
-| scan enable slew | `scan_en` buffered by region at both levels | the routed partition of run 11 fails sign-off's slew limit on 523 enable pins (451 ps at SS), since its regions of 24 um hold some 450 pins each; the partition's regions are 12 um from the next run on, and the top's are not yet routed |
-| hold on scan hops, partition utilization | chains ordered by clock leaf after the tree; the partition's die sized for 62% at the outline goal | hold buffers at the partition's tree step 577 (6,567 in run 10), at its global route 182 (1,178); 57.57% routed (68.07% in run 10), `final_layout` passes for the partition |
-| hold repair at the top | not changed. Its tree step inserted 5,493 buffers, most at the host input registers (-180.9 ps before repair), which take their hold from the input budgets and the clock's OCV, not from the DFI slices' clock | open |
-| partition slack | the ECO of runs 10 and 9 is kept for the last picoseconds | routed, sign-off's slack check alone, no ECO: setup -4.2 ps in F and -12.7 ps in S, output setup -14.5 ps in S (`scan_out[5]`), hold at FF -2.6 ps on 3 scan hops, no hold miss at SS (run 10: 14 scan hops and the lane input registers) |
-| flat timing in every mode | each partition's own exceptions carried per mode, and registers behind clock gates held open timed | shift is now a result; on the routed levels of runs 10 and 9 every mode still misses (`signoff/pending`) |
+| core clock across the hierarchy | the partitions' core pins on a matched trunk with a buffer beside each pin, the SRAM clocks on leaf-level drivers, one shared balance chain after the mux and a short one for the earlier branch, balanced again on the global routes | on the top's global routes of run 12 at SS: the top's registers at 696.3 ps mean, the partitions' at 703.8 ps (3.8 ps over, one 15 ps chain step); skew 126.2 ps from one leaf fed over 113 um (`top_grt_r12c`); flat timing needs both levels routed |
+| clock slew | the top's leaves at 20 registers within 40 um; leaves over 75 ps at SS split until none is over; a leaf input over 75 ps gets a repeater halfway (in the flow after run 12's tree step: 165.6 to 49.8 ps at that leaf on placement estimates, not yet through a run); the partitions' `scan_clk` pins on a repeated trunk | `u_chan0/scan_clk` 47.0 ps (966.8 ps in run 11); the top's worst leaf input 189.3 ps on the global routes of run 12 |
+| scan enable slew | `scan_en` buffered by region at both levels; the partition's regions 12 um from run 12 | run 11's partition failed on 523 enable pins behind 24 um regions; run 12 not yet judged |
+| hold on scan hops, partition utilization | chains ordered by clock leaf after the tree; the partition's die sized for 62% at the outline goal | hold buffers at the partition's tree step 527 (run 12), 577 (run 11), 6,567 (run 10); 57.57% routed in run 11 (68.07% in run 10) |
+| hold repair at the top | not changed. Its tree step inserted 5,452 buffers in run 12, most at the host input registers, which take their hold from the input budgets and the clock's OCV | open |
+| partition slack | repair on the global routes with the constraints read there (`scripts/grt_repair.tcl`), in place of the flow's repair, which worked on budgets 78 ps off; the ECO for the last picoseconds | run 12 on its repaired global routes: setup -13.6 ps and hold -7.1 ps at SS, both at the lane input pin registers; hold at FF met; run 11 routed, no ECO: setup -4.2 ps in F and -12.7 ps in S, hold at FF -2.6 ps on 3 scan hops |
+| flat timing in every mode | each partition's own exceptions carried per mode, and registers behind clock gates held open timed | shift is a result; on the routed levels of runs 10 and 9 every mode still misses (`signoff/pending`) |
 | port check at FF | the PHYs' clocks at FF take the FF insertion of a library tree that gives 700 and 420 ps at SS (502.1 and 300.7 ps, `doc/interface.rst`) | on runs 10 and 9, output hold at FF -39.5 ps at the host ports and about -13 ps at the DFI ports |
-| run time | the top is placed, clocked and globally routed on the partition's global-route views while the partition routes (`make signoff`); global routing steered off M2 and M3 | partition detailed routing 3 h 3 min on nine threads (3 h 37 min on eight in run 10), first iteration 18,470 violations (23,246); the side-by-side `make signoff` has been run in its parts by hand, not whole, and from the stage times of run 11 it would still exceed six hours |
+| run time | the top is placed, clocked and globally routed on the partition's global-route views while the partition routes (`make signoff`); global routing steered off M2 and M3; no repair on stale budgets at global routing | run 12 stage times at nine threads: global placement 5 min, tree step 19 min, global route 12 min, its repair 7 min, detailed routing of the partition over 2 h (run 11: 3 h 3 min); the top's detailed routing on five threads over 2 h 20 min, ending on 3 violations; `make signoff` has not been run whole |
 
 Every open item stands in `signoff/pending` with its figure, and the
-figures of runs 10 and 9 stand there until run 11 has been judged whole.
+figures of runs 10 and 9 stand there until a later run has been judged
+whole.
 
 ## RTL freeze
 
