@@ -100,7 +100,7 @@ been through `signoff run`.
 | partition slack | repair on the global routes with the constraints read there (`scripts/grt_repair.tcl`), in place of the flow's repair, which worked on budgets 78 ps off; the ECO for the last picoseconds | run 12 on its repaired global routes: setup -13.6 ps and hold -7.1 ps at SS, both at the lane input pin registers; hold at FF met; run 11 routed, no ECO: setup -4.2 ps in F and -12.7 ps in S, hold at FF -2.6 ps on 3 scan hops |
 | flat timing in every mode | each partition's own exceptions carried per mode, and registers behind clock gates held open timed | shift is a result; on the routed levels of runs 10 and 9 every mode still misses (`signoff/pending`) |
 | port check at FF | the PHYs' clocks at FF take the FF insertion of a library tree that gives 700 and 420 ps at SS (502.1 and 300.7 ps, `doc/interface.rst`) | on runs 10 and 9, output hold at FF -39.5 ps at the host ports and about -13 ps at the DFI ports |
-| run time | the top is placed, clocked and globally routed on the partition's global-route views while the partition routes (`make signoff`); global routing steered off M2 and M3; no repair on stale budgets at global routing | run 12 stage times at nine threads: global placement 5 min, tree step 19 min, global route 12 min, its repair 7 min, detailed routing of the partition over 2 h (run 11: 3 h 3 min); the top's detailed routing on five threads over 2 h 20 min, ending on 3 violations; `make signoff` has not been run whole |
+| run time | the top is placed, clocked and globally routed on the partition's global-route views while the partition routes (`make signoff`); global routing steered off M2 and M3; no repair on stale budgets at global routing | run 12 stage times at nine threads: global placement 5 min, tree step 19 min, global route 12 min, its repair 7 min, detailed routing of the partition over 2 h (run 11: 3 h 3 min); the top's detailed routing on five threads 2 h 31 min to no violation (17.2 GB); `make signoff` has not been run whole |
 
 Every open item stands in `signoff/pending` with its figure, and the
 figures of runs 10 and 9 stand there until a later run has been judged
