@@ -48,6 +48,17 @@ set outside 850
 set held 60
 set slow_outside 1100
 
+# The lane inputs' pin registers sit on the ungated branch of the lane
+# tree, whose OCV and offset from the mean leave them no window inside
+# 150 ps and 60 ps: on the repaired global routes of run chan_r12 they
+# missed setup by 13.3 ps (rddata_valid_pin) and hold by 7.5 ps
+# (rddata_pin[0]) at SS. They take 170 ps of the cycle, and the top
+# delivers them at least 75 ps after the mean edge. The top's DFI slices
+# drive them from the strip under the pins, with some 600 ps of setup to
+# spare (run top_grt_r12c).
+set lane_share_extra 20
+set lane_held 75
+
 # In S, core_clk runs at 1250 ps with 37.5 ps of uncertainty, so the share
 # leaves 112.5 ps at the core pins there against 120 ps in F. The flow has
 # one core clock at 1000 ps, so the core pins' budgets are 7.5 ps tighter
@@ -76,12 +87,12 @@ set_input_delay -min $held {*}$core_clock $pop_inputs
 # Lane interface, at both set points
 set lane_inputs [get_ports {lane_rddata_valid lane_rddata*}]
 set lane_outputs [get_ports {lane_cmd_valid lane_cmd* lane_wrdata_en lane_wrdata*}]
-set_input_delay -max $outside {*}$lane_clock $lane_inputs
-set_input_delay -min $held {*}$lane_clock $lane_inputs
+set_input_delay -max [expr {$outside - $lane_share_extra}] {*}$lane_clock $lane_inputs
+set_input_delay -min $lane_held {*}$lane_clock $lane_inputs
 set_output_delay -max $outside {*}$lane_clock $lane_outputs
 set_output_delay -min 0 {*}$lane_clock $lane_outputs
-set_input_delay -max $slow_outside {*}$slow_lane_clock -add_delay $lane_inputs
-set_input_delay -min $held {*}$slow_lane_clock -add_delay $lane_inputs
+set_input_delay -max [expr {$slow_outside - $lane_share_extra}] {*}$slow_lane_clock -add_delay $lane_inputs
+set_input_delay -min $lane_held {*}$slow_lane_clock -add_delay $lane_inputs
 set_output_delay -max $slow_outside {*}$slow_lane_clock -add_delay $lane_outputs
 set_output_delay -min 0 {*}$slow_lane_clock -add_delay $lane_outputs
 

@@ -45,6 +45,17 @@ set outside 1100
 # (clock OCV alone costs the pin registers about 35 ps of hold).
 set held 60
 
+# The lane inputs' pin registers sit on the ungated branch of the lane
+# tree, whose OCV and offset from the mean leave them no window inside
+# 150 ps and 60 ps: on the repaired global routes of run chan_r12 they
+# missed setup by 13.3 ps (rddata_valid_pin) and hold by 7.5 ps
+# (rddata_pin[0]) at SS. They take 170 ps of the cycle, and the top
+# delivers them at least 75 ps after the mean edge. The top's DFI slices
+# drive them from the strip under the pins, with some 600 ps of setup to
+# spare (run top_grt_r12c).
+set lane_share_extra 20
+set lane_held 75
+
 # Core interface
 set core_inputs [get_ports {core_reset clk_sel core_wr_valid core_wr_cmd* core_wr_data* core_drain_req}]
 set core_outputs [get_ports {clk_sel_done core_busy core_credit_wr* core_credit_bg* core_drained core_unexpected
@@ -66,8 +77,8 @@ set_input_delay -min $held {*}$core_clock $pop_inputs
 # Lane interface
 set lane_inputs [get_ports {lane_rddata_valid lane_rddata*}]
 set lane_outputs [get_ports {lane_cmd_valid lane_cmd* lane_wrdata_en lane_wrdata*}]
-set_input_delay -max $outside {*}$lane_clock $lane_inputs
-set_input_delay -min $held {*}$lane_clock $lane_inputs
+set_input_delay -max [expr {$outside - $lane_share_extra}] {*}$lane_clock $lane_inputs
+set_input_delay -min $lane_held {*}$lane_clock $lane_inputs
 set_output_delay -max $outside {*}$lane_clock $lane_outputs
 set_output_delay -min 0 {*}$lane_clock $lane_outputs
 

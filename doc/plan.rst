@@ -526,6 +526,15 @@ Inside the partition the setup share leaves no room for hold delay, and the
 clock's OCV alone costs the pin registers about 35 ps of hold, so the top's
 hold repair adds the delay where its own paths are shorter.
 
+The lane inputs (``lane_rddata*``, ``lane_rddata_valid``) are the exception.
+Their pin registers sit on the ungated branch of the lane tree, and within
+150 ps and 60 ps they missed both sides at SS on the repaired global routes
+of run ``chan_r12`` (setup -13.3 ps, hold -7.5 ps). The partition takes
+170 ps there (830 ps and 1,080 ps for the top), and the top delivers them at
+least 75 ps after the mean edge. The DFI slices that drive them sit under
+the pins with some 600 ps of setup to spare (run ``top_grt_r12c``), so the
+top pays a few hold buffers.
+
 Frequency change
 ----------------
 

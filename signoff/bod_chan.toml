@@ -23,8 +23,9 @@ sdc = ["constraints/bod_chan_shift.sdc"]
 
 # Port budgets of the partition. Every pin is registered next to it, and
 # the partition takes at most 150 ps of the cycle between pin and register in
-# F and S. In shift each pin gets half the scan period. Every input arrives
-# at least 60 ps after the edge, which the top's hold repair ensures.
+# F and S (170 ps at the lane inputs). In shift each pin gets half the scan
+# period. Every input arrives at least 60 ps after the edge (75 ps at the
+# lane inputs), which the top's hold repair ensures.
 [[timing.port]]
 name = ["lane_clk_io"]
 modes = ["func_f"]
@@ -51,6 +52,19 @@ input_ns = [0.06, 0.7]
 name = ["core_psum_pop", "core_rd_pop"]
 modes = ["func_s"]
 input_ns = [0.06, 0.95]
+
+# The lane inputs' pin registers get no window inside 150 ps and 60 ps
+# (run chan_r12), so they take 170 ps inside and the top delivers them at
+# least 75 ps after the edge (doc/plan.rst, Partition pin budgets).
+[[timing.port]]
+name = ["lane_rddata*", "lane_rddata_valid"]
+modes = ["func_f"]
+input_ns = [0.075, 0.83]
+
+[[timing.port]]
+name = ["lane_rddata*", "lane_rddata_valid"]
+modes = ["func_s"]
+input_ns = [0.075, 1.08]
 
 [[timing.port]]
 name = ["*"]
