@@ -92,3 +92,16 @@ both sides of the window that the partition's 150 ps share and the
 top's 60 ps of hold leave those inputs.
 
 Detailed routing started at 16:17 on nine threads.
+
+Both sides of the window at the lane input pin registers missing at once
+show that the split of the cycle leaves them none: their registers sit on
+the ungated branch of the lane tree, and its offset from the mean and the
+clock's OCV take the 150 ps share and the 60 ps of held delay. From this
+run's ECO on, the lane inputs take 170 ps inside and at least 75 ps of
+held delay from the top, in the partition's constraints and in its
+sign-off port entries (``doc/plan.rst``, Partition pin budgets). The top's
+DFI slices drive those pins from the strip under them with some 600 ps of
+setup to spare on the global routes of ``top_grt_r12c``.
+
+Detailed routing: the first iteration ended at 19,977 violations (18,470
+in run 11), the second at 2,330.

@@ -97,7 +97,7 @@ been through `signoff run`.
 | scan enable slew | `scan_en` buffered by region at both levels; the partition's regions 12 um from run 12 | run 11's partition failed on 523 enable pins behind 24 um regions; run 12 not yet judged |
 | hold on scan hops, partition utilization | chains ordered by clock leaf after the tree; the partition's die sized for 62% at the outline goal | hold buffers at the partition's tree step 527 (run 12), 577 (run 11), 6,567 (run 10); 57.57% routed in run 11 (68.07% in run 10) |
 | hold repair at the top | not changed. Its tree step inserted 5,452 buffers in run 12, most at the host input registers, which take their hold from the input budgets and the clock's OCV | open |
-| partition slack | repair on the global routes with the constraints read there (`scripts/grt_repair.tcl`), in place of the flow's repair, which worked on budgets 78 ps off; the ECO for the last picoseconds | run 12 on its repaired global routes: setup -13.6 ps and hold -7.1 ps at SS, both at the lane input pin registers; hold at FF met; run 11 routed, no ECO: setup -4.2 ps in F and -12.7 ps in S, hold at FF -2.6 ps on 3 scan hops |
+| partition slack | repair on the global routes with the constraints read there (`scripts/grt_repair.tcl`), in place of the flow's repair, which worked on budgets 78 ps off; the lane inputs take 170 ps of the cycle and 75 ps of held delay from the top (150 and 60 ps before); the ECO for the last picoseconds | run 12 on its repaired global routes: setup -13.6 ps and hold -7.1 ps at SS, both at the lane input pin registers; hold at FF met; run 11 routed, no ECO: setup -4.2 ps in F and -12.7 ps in S, hold at FF -2.6 ps on 3 scan hops |
 | flat timing in every mode | each partition's own exceptions carried per mode, and registers behind clock gates held open timed | shift is a result; on the routed levels of runs 10 and 9 every mode still misses (`signoff/pending`) |
 | port check at FF | the PHYs' clocks at FF take the FF insertion of a library tree that gives 700 and 420 ps at SS (502.1 and 300.7 ps, `doc/interface.rst`) | on runs 10 and 9, output hold at FF -39.5 ps at the host ports and about -13 ps at the DFI ports |
 | run time | the top is placed, clocked and globally routed on the partition's global-route views while the partition routes (`make signoff`); global routing steered off M2 and M3; no repair on stale budgets at global routing | run 12 stage times at nine threads: global placement 5 min, tree step 19 min, global route 12 min, its repair 7 min, detailed routing of the partition over 2 h (run 11: 3 h 3 min); the top's detailed routing on five threads 2 h 31 min to no violation (17.2 GB); `make signoff` has not been run whole |
