@@ -41,3 +41,4 @@ chan_grt_r12_flow,bod_chan,grt,-60.9,-1155.4,-13.1,0,-,-,-,flow's repair on the 
 chan_grt_r12,bod_chan,grt,-13.6,-14.8,-7.1,0,-,-,-,flow repair left out; on the routes' own mean before repair F -37.3 S -44.8 hold SS -54.2 FF -77.8 (gated branches of u_ret_fifo up to 70 ps late; lane skew 101.6 ps); scripts/grt_repair.tcl: 1 ungated balance buffer 70 slew 142 resized 61+255 hold; left at lane input pin registers
 top_cts_r12a,bod_top,cts,-,-,-,-,-,-,-,one split of clkbuf_leaf_86 (sinks over 150 um of the north edge): core skew 101.4 ps on placement estimates; 5429 hold buffers
 top_grt_r12c,bod_top,grt,-27.1,-117.9,-,0,-,-,-,scan_clk pins on a repeated trunk: 47.0 ps of slew (966.8 in r11d); splits repeated; flow repair left out; core registers 696.3 ps mean with 126.2 ps skew (leaf 86 input 189.3 ps); partitions 703.8 ps after the rebalance; 5452 hold buffers at the tree step
+top_grt_r12d,bod_top,grt,-,-,-,0,-,-,-,from synthesis on 4 threads; leaf inputs over 75 ps repeated (4) and no split; 5370 hold buffers at the tree step; on the global routes core registers 689.4 ps mean with 73.9 ps skew at SS and partitions 697.9 ps; worst register clock slew 74.0 ps; core_clk_s enable flops 708.4 ps; not routed

@@ -92,3 +92,41 @@ placement estimates of r12c took that input from 165.6 to 49.8 ps. The
 core_clk_s branch's enable flops read 711.3 ps, over 700 ps.
 
 Detailed routing of r12c started at 15:55 on five threads.
+
+Tree step and global route with leaf input repeaters (r12d)
+-----------------------------------------------------------
+
+r12d runs the top from synthesis in a work folder of its own on four
+threads, with the leaf input repeaters in the tree step; its placement,
+and so its tree, differ from r12c's. The tree step repeated four leaf
+inputs (78.6 to 126.4 ps at SS on placement estimates) and no leaf needed
+a split; its hold repair inserted 5,370 buffers. On the global routes the
+rebalance gave::
+
+    Core balance: top registers 734.0 ps, partition registers 712.2 ps
+    Core balance: 2 of the shared chain's 19 buffers removed, 15.0 ps each
+    Core balance: 2 of the top chain's 6 buffers removed, 15.8 ps each
+    Core balance, after: top registers 689.6 ps, partition registers 697.9 ps
+
+The clock tree check on those routes (F, SS, one corner loaded):
+
+================================ ================ ================
+figure at SS                     r12c             r12d
+================================ ================ ================
+core registers, mean             696.3 ps         689.4 ps
+core registers, skew             126.2 ps         73.9 ps
+worst register clock slew        106.7 ps         74.0 ps
+worst buffer input slew          189.3 ps (leaf)  130.8 ps
+                                                  (``core_trunk_west``)
+``core_clk_s`` enable flops      711.3 ps         708.4 ps
+DFI slices, mean                 390.9-402.2 ps   391.0-393.0 ps
+DFI slices, skew                 11.9-14.8 ps     11.7-14.5 ps
+partition ``scan_clk`` pins      47.0 ps          47.1 ps
+================================ ================ ================
+
+The core tree of the top's registers is within its 100 ps window and
+under 700 ps, and the partitions' registers 8.3 ps after the top's, on
+the partition's run 11 global-route views. The one miss of the check is
+the two enable flops of the core mux's S branch, 8.4 ps over 700 ps: they
+are delayed at the tree step to 10 ps under the core registers' mean, and
+the rebalance on the routes does not move them. r12d was not routed.

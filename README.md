@@ -92,8 +92,8 @@ been through `signoff run`.
 
 | class of miss | what runs 11 and 12 change | state |
 |---|---|---|
-| core clock across the hierarchy | the partitions' core pins on a matched trunk with a buffer beside each pin, the SRAM clocks on leaf-level drivers, one shared balance chain after the mux and a short one for the earlier branch, balanced again on the global routes | on the top's global routes of run 12 at SS: the top's registers at 696.3 ps mean, the partitions' at 703.8 ps (3.8 ps over, one 15 ps chain step); skew 126.2 ps from one leaf fed over 113 um (`top_grt_r12c`); flat timing needs both levels routed |
-| clock slew | the top's leaves at 20 registers within 40 um; leaves over 75 ps at SS split until none is over; a leaf input over 75 ps gets a repeater halfway (in the flow after run 12's tree step: 165.6 to 49.8 ps at that leaf on placement estimates, not yet through a run); the partitions' `scan_clk` pins on a repeated trunk | `u_chan0/scan_clk` 47.0 ps (966.8 ps in run 11); the top's worst leaf input 189.3 ps on the global routes of run 12 |
+| core clock across the hierarchy | the partitions' core pins on a matched trunk with a buffer beside each pin, the SRAM clocks on leaf-level drivers, one shared balance chain after the mux and a short one for the earlier branch, balanced again on the global routes | on the top's global routes of run 12 with leaf input repeaters at SS: the top's registers at 689.4 ps mean with 73.9 ps of skew, the partitions' at 697.9 ps (`top_grt_r12d`, not routed); the routed r12c without them: 126.2 ps of skew from one leaf fed over 113 um; the S branch's two mux enable flops at 708.4 ps (over 700 ps); flat timing needs both levels routed |
+| clock slew | the top's leaves at 20 registers within 40 um; leaves over 75 ps at SS split until none is over; a leaf input over 75 ps gets a repeater halfway (run `top_grt_r12d`); the partitions' `scan_clk` pins on a repeated trunk | `u_chan0/scan_clk` 47.0 ps (966.8 ps in run 11); worst register clock pin 74.0 ps at SS on the global routes of `top_grt_r12d` (about 50 ps at TT by the library's ratio, not measured at TT) |
 | scan enable slew | `scan_en` buffered by region at both levels; the partition's regions 12 um from run 12 | run 11's partition failed on 523 enable pins behind 24 um regions; run 12 not yet judged |
 | hold on scan hops, partition utilization | chains ordered by clock leaf after the tree; the partition's die sized for 62% at the outline goal | hold buffers at the partition's tree step 527 (run 12), 577 (run 11), 6,567 (run 10); 57.57% routed in run 11 (68.07% in run 10) |
 | hold repair at the top | not changed. Its tree step inserted 5,452 buffers in run 12, most at the host input registers, which take their hold from the input budgets and the clock's OCV | open |
