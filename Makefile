@@ -70,8 +70,11 @@ $(CHAN_RESULTS)/5_4_eco.odb: $(CHAN_RESULTS)/5_3_fillcell.odb
 $(CHAN_RESULTS)/5_3_fillcell.odb: $(CHAN_RESULTS)/$(EARLY_VIEWS_SOURCE).odb FORCE
 	$(CHAN) NUM_CORES=$(CHAN_CORES) route
 chan-eco: $(CHAN_RESULTS)/5_4_eco.odb
+# The finish steps run on their own: the stock finish target rebuilt the
+# partition from synthesis once its constraints were newer than its
+# results (run chan_r12).
 chan-finish: chan-eco
-	$(CHAN) finish
+	$(CHAN) do-finish do-gds
 
 # Abstract of the partition for the top. Each corner's view is written in a
 # session of its own: with both corners loaded, the fast view takes the slow

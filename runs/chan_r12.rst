@@ -103,5 +103,14 @@ sign-off port entries (``doc/plan.rst``, Partition pin budgets). The top's
 DFI slices drive those pins from the strip under them with some 600 ps of
 setup to spare on the global routes of ``top_grt_r12c``.
 
-Detailed routing: the first iteration ended at 19,977 violations (18,470
-in run 11), the second at 2,330.
+Detailed routing
+----------------
+
+Detailed routing on nine threads took 3 h 28 min (22.9 GB), against 3 h 3
+min in run 11, and ended with no violation. The iterations ended at
+19,977, 2,330, 1,343, 69, 2, 2 and 0 violations (run 11: 18,470, 2,120,
+1,203, 34, 4, 4, 0).
+
+The ECO was not run on this run: with the ECO's detailed routing (36
+minutes an iteration on run 10) it would not have ended within the
+session. The routed database went straight to the finish stage.
