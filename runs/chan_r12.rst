@@ -114,3 +114,43 @@ min in run 11, and ended with no violation. The iterations ended at
 The ECO was not run on this run: with the ECO's detailed routing (36
 minutes an iteration on run 10) it would not have ended within the
 session. The routed database went straight to the finish stage.
+
+Finish and sign-off in part
+---------------------------
+
+The stock finish target first rebuilt the partition from synthesis, since
+the constraints had changed after its placement; it was stopped in the
+tree step, with the routed results untouched, and the finish steps were
+run on their own (``make chan-finish`` now does the same). The final
+layout check passes for the partition: 57.83% of the core, 14.6% SLVT of
+44,903 cells, all nets routed.
+
+``signoff run signoff/bod_chan.toml --only slack,electrical,placement,size``
+(``build/signoff/chan_r12_part``, not recorded), no ECO:
+
+====================== ======================================= =======================================
+item                   run 11 (no ECO)                         run 12 (no ECO)
+====================== ======================================= =======================================
+setup at SS, F         -4.2 ps (1 endpoint)                    -8.1 ps (11), into
+                                                               ``u_ret_fifo.g_psum_entry[14]``
+setup at SS, S         -12.7 ps (16)                           -4.5 ps (4), ``scan_in[2]`` to a scan
+                                                               input
+output setup at SS     -7.0 ps in F, -14.5 ps in S (82)        met in F, -1.7 ps in S (1,
+                                                               ``core_psum_data[111]``)
+hold at SS             met                                     met, the lane input pin registers
+                                                               among them
+hold at FF             -2.6 ps on 3 scan hops                  -3.9 ps on 7 scan hops
+slew                   523 scan enable pins over 320 ps        1,449 pins over at SS, 884 at FF,
+                       (451 ps)                                worst 677 ps at SS
+placement, size        pass                                    pass
+====================== ======================================= =======================================
+
+The lane input window is now met on both sides, and the output budgets at
+the core pins nearly so. What is left of the slack is a few picoseconds on
+scan hops and on one gated branch, for the ECO. The electrical check is
+worse than in run 11: the worst pins hang on ``scan_enable_region_67``, a
+BUFx12f (LVT) that drives 175 enable pins, fed from ``load_slew5987``,
+a slew repair buffer with 14 loads. The regions of 12 um did not bring the
+enable slew under the limit, and why that net reads 677 ps has not been
+found yet; the flow's slew repair at placement and at global routing did
+not mend it.

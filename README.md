@@ -51,8 +51,8 @@ last column names the run of each figure.
 | outline | about 2.5 to 1 | die of run 11: 546.048 x 206.01 um, 2.65 to 1 (routed run 9: 523.6 x 199.8 um, 2.62 to 1) | flow settings, `top_route_r9` |
 | channels between partitions | at most 10 um | 6.048 um | `top_route_r9` (`scripts/check_floorplan.py --final`) |
 | routing layers | partitions to M6, top to M7 | M2 to M6, M2 to M7 | flow settings |
-| setup at SS, partition, F / S / shift | 0 | -4.7 ps at `scan_out[5]` / -12.2 ps at output ports (missed) / met | `chan_route_r10`, sign-off |
-| hold at SS / FF, partition | 0 | -0.7 ps in F, -1.6 ps in S at lane input registers / -2.6 ps on 14 scan hops in every mode (missed) | `chan_route_r10`, sign-off |
+| setup at SS, partition, F / S / shift | 0 | -4.7 ps at `scan_out[5]` / -12.2 ps at output ports (missed) / met; run 12, no ECO: -8.1 ps / -4.5 ps (missed) / met | `chan_route_r10`, sign-off; `chan_route_r12`, sign-off's slack check alone |
+| hold at SS / FF, partition | 0 | -0.7 ps in F, -1.6 ps in S at lane input registers / -2.6 ps on 14 scan hops in every mode (missed); run 12, no ECO: met / -3.9 ps on 7 scan hops (missed) | `chan_route_r10`, sign-off; `chan_route_r12`, sign-off's slack check alone |
 | setup at SS, top, F / S / shift | 0 | -87.1 ps at partition 0's core scan inputs (missed) / met / met | `top_route_r9`, sign-off |
 | hold at SS / FF, top | 0 | -19.7 ps at `scan_in[29]` / -36.1 ps on 146 endpoints into partition pins (missed) | `top_route_r9`, sign-off |
 | host ports in and out at 50% | met | host input registers -11.2 ps at SS in F | `top_grt_r9` |
@@ -85,8 +85,9 @@ causes (`runs/chan_r11.rst`, `runs/top_r11.rst`, `runs/chan_r12.rst`,
 left and finished to GDS, and sign-off's slack, electrical, placement and
 size checks were run on it. Run 12 takes the partition again from global
 placement (12 um `scan_en` regions) and repairs its global routes with the
-constraints read on them; its detailed routing was running when this was
-written. The top of run 12 is routed on the partition's global-route views
+constraints read on them; it is routed with no violation left (3 h 28 min
+on nine threads) and finished to GDS without the ECO, and sign-off's slack,
+electrical, placement and size checks were run on it (`runs/chan_r12.rst`). The top of run 12 is routed on the partition's global-route views
 of run 11, and has not had its ECO on final views. No level of run 12 has
 been through `signoff run`.
 
@@ -94,10 +95,10 @@ been through `signoff run`.
 |---|---|---|
 | core clock across the hierarchy | the partitions' core pins on a matched trunk with a buffer beside each pin, the SRAM clocks on leaf-level drivers, one shared balance chain after the mux and a short one for the earlier branch, balanced again on the global routes | on the top's global routes of run 12 with leaf input repeaters at SS: the top's registers at 689.4 ps mean with 73.9 ps of skew, the partitions' at 697.9 ps (`top_grt_r12d`, not routed); the routed r12c without them: 126.2 ps of skew from one leaf fed over 113 um; the S branch's two mux enable flops at 708.4 ps (over 700 ps); flat timing needs both levels routed |
 | clock slew | the top's leaves at 20 registers within 40 um; leaves over 75 ps at SS split until none is over; a leaf input over 75 ps gets a repeater halfway (run `top_grt_r12d`); the partitions' `scan_clk` pins on a repeated trunk | `u_chan0/scan_clk` 47.0 ps (966.8 ps in run 11); worst register clock pin 74.0 ps at SS on the global routes of `top_grt_r12d` (about 50 ps at TT by the library's ratio, not measured at TT) |
-| scan enable slew | `scan_en` buffered by region at both levels; the partition's regions 12 um from run 12 | run 11's partition failed on 523 enable pins behind 24 um regions; run 12 not yet judged |
+| scan enable slew | `scan_en` buffered by region at both levels; the partition's regions 12 um from run 12 | worse in run 12: 1,449 pins over 320 ps at SS, worst 677 ps behind one region buffer with 175 enable pins fed from a slew repair buffer (cause not found); run 11: 523 pins, 451 ps |
 | hold on scan hops, partition utilization | chains ordered by clock leaf after the tree; the partition's die sized for 62% at the outline goal | hold buffers at the partition's tree step 527 (run 12), 577 (run 11), 6,567 (run 10); 57.57% routed in run 11 (68.07% in run 10) |
 | hold repair at the top | not changed. Its tree step inserted 5,452 buffers in run 12, most at the host input registers, which take their hold from the input budgets and the clock's OCV | open |
-| partition slack | repair on the global routes with the constraints read there (`scripts/grt_repair.tcl`), in place of the flow's repair, which worked on budgets 78 ps off; the lane inputs take 170 ps of the cycle and 75 ps of held delay from the top (150 and 60 ps before); the ECO for the last picoseconds | run 12 on its repaired global routes: setup -13.6 ps and hold -7.1 ps at SS, both at the lane input pin registers; hold at FF met; run 11 routed, no ECO: setup -4.2 ps in F and -12.7 ps in S, hold at FF -2.6 ps on 3 scan hops |
+| partition slack | repair on the global routes with the constraints read there (`scripts/grt_repair.tcl`), in place of the flow's repair, which worked on budgets 78 ps off; the lane inputs take 170 ps of the cycle and 75 ps of held delay from the top (150 and 60 ps before); the ECO for the last picoseconds | run 12 routed, no ECO, sign-off's slack check: setup -8.1 ps in F and -4.5 ps in S, output setup -1.7 ps in S (run 11: -14.5 ps), no hold miss at SS (the lane input pin registers met), hold at FF -3.9 ps on 7 scan hops; the ECO was not run |
 | flat timing in every mode | each partition's own exceptions carried per mode, and registers behind clock gates held open timed | shift is a result; on the routed levels of runs 10 and 9 every mode still misses (`signoff/pending`) |
 | port check at FF | the PHYs' clocks at FF take the FF insertion of a library tree that gives 700 and 420 ps at SS (502.1 and 300.7 ps, `doc/interface.rst`) | on runs 10 and 9, output hold at FF -39.5 ps at the host ports and about -13 ps at the DFI ports |
 | run time | the top is placed, clocked and globally routed on the partition's global-route views while the partition routes (`make signoff`); global routing steered off M2 and M3; no repair on stale budgets at global routing | run 12 stage times at nine threads: global placement 5 min, tree step 19 min, global route 12 min, its repair 7 min, detailed routing of the partition over 2 h (run 11: 3 h 3 min); the top's detailed routing on five threads 2 h 31 min to no violation (17.2 GB); `make signoff` has not been run whole |
