@@ -154,3 +154,6 @@ a slew repair buffer with 14 loads. The regions of 12 um did not bring the
 enable slew under the limit, and why that net reads 677 ps has not been
 found yet; the flow's slew repair at placement and at global routing did
 not mend it.
+
+``runs/chan_r12_units.png`` is the finished partition of this run,
+coloured by unit (``make chan-units IMAGE_STAGE=6_final``).

@@ -16,8 +16,9 @@ The picture is the routed top of run `top_route_r9`, with its standard
 cells coloured by unit: the four partitions along the south edge, the DFI
 slices under them, and the eight SRAMs in four face-to-face pairs in the
 strip above, with the host interfaces, the accumulator, the return
-alignment and the reducer around them. `runs/chan_r11_units.png` is the
-routed partition of run 11 in the same colours (`runs/chan_route_r10_units.png`
+alignment and the reducer around them. `runs/chan_r12_units.png` is the
+routed partition of run 12 in the same colours (`runs/chan_r11_units.png`
+that of run 11) (`runs/chan_route_r10_units.png`
 the one of run 10), and `runs/congestion_r11.png` holds both levels'
 congestion maps on the global routes of run 11 (`runs/congestion_r10_r9.png`
 those of runs 10 and 9). The pictures are made
