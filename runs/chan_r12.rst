@@ -150,10 +150,14 @@ the core pins nearly so. What is left of the slack is a few picoseconds on
 scan hops and on one gated branch, for the ECO. The electrical check is
 worse than in run 11: the worst pins hang on ``scan_enable_region_67``, a
 BUFx12f (LVT) that drives 175 enable pins, fed from ``load_slew5987``,
-a slew repair buffer with 14 loads. The regions of 12 um did not bring the
-enable slew under the limit, and why that net reads 677 ps has not been
-found yet; the flow's slew repair at placement and at global routing did
-not mend it.
+a slew repair buffer with 14 loads. On the routed parasitics at SS (a session of
+its own, ``6_final.spef``) that net carries 139.5 to 183.6 fF of pin
+capacitance and 34.6 fF of wire, the buffer's output reads 225.6 ps and
+its input 140.8 ps, and the far pins 677 ps. The partition's enable pins
+are denser there than the one per um2 that the region size assumed
+(175 pins in 144 um2), and one BUFx12f cannot drive them; the flow's slew
+repair at placement and at global routing did not mend it. The regions
+should be bounded by pin count, not by area alone; that is not yet done.
 
 ``runs/chan_r12_units.png`` is the finished partition of this run,
 coloured by unit (``make chan-units IMAGE_STAGE=6_final``).
