@@ -23,6 +23,36 @@ if {![dict size $groups]} {
   utl::error FLW 950 "No scan enable pin on [$enable_net getName]."
 }
 
+# A square with more than ::scan_enable_max_pins pins is halved along its
+# longer side at the median until no part has more. In the partition one
+# 12 um square held 175 pins, up to 218 fF on the routes, which one
+# BUFx12f drove at 677 ps (run chan_r12).
+if {![info exists ::scan_enable_max_pins]} {
+  set ::scan_enable_max_pins 64
+}
+proc scan_enable_halve {members} {
+  if {[llength $members] <= $::scan_enable_max_pins} {
+    return [list $members]
+  }
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                  >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [scan_enable_halve [lrange $sorted 0 [expr {$half - 1}]]] \
+                 [scan_enable_halve [lrange $sorted $half end]]]
+}
+set parts [dict create]
+set part_index 0
+dict for {key members} $groups {
+  foreach part [scan_enable_halve $members] {
+    dict set parts $part_index $part
+    incr part_index
+  }
+}
+set groups $parts
+
 # Root buffer next to the port
 set root_net [odb::dbNet_create $block scan_enable_root_net]
 set root [odb::dbInst_create $block $buffer_master scan_enable_root]
@@ -53,4 +83,4 @@ dict for {key members} $groups {
   $buffer setPlacementStatus PLACED
   incr index
 }
-puts "Scan enable: $index regions of $::scan_enable_region um"
+puts "Scan enable: $index regions of $::scan_enable_region um, at most $::scan_enable_max_pins pins each"
