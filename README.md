@@ -78,7 +78,7 @@ results are OPEN: the partition with slack alone open, the top with slack,
 clocks, electrical and levels open, every other check passing. The
 switching simulation, the four-state reset check, the proof of the core
 mux's select rules and both Murphi models pass on the frozen sources. A
-fresh clone passed CI (`.ci/run`, empty `HOME`) at commits `4f62d2b`, `a40bf58`, `3576de6` and `a5ec4cf` (the last with one core).
+fresh clone passed CI (`.ci/run`, empty `HOME`) at commits `4f62d2b`, `a40bf58`, `3576de6`, `a5ec4cf` (with one core) and `5354b25`.
 
 Runs 11 and 12 rebuild both levels with the closure work below, at its
 causes (`runs/chan_r11.rst`, `runs/top_r11.rst`, `runs/chan_r12.rst`,
