@@ -161,3 +161,23 @@ should be bounded by pin count, not by area alone; that is not yet done.
 
 ``runs/chan_r12_units.png`` is the finished partition of this run,
 coloured by unit (``make chan-units IMAGE_STAGE=6_final``).
+
+Scan enable regions bounded by pin count (test to global route)
+----------------------------------------------------------------
+
+With the regions also bounded at 64 pins (``scripts/scan_enable_tree.tcl``,
+a square over that is halved at the median along its longer side), the
+partition was taken again from global placement to global routing in a
+work folder of its own (``chan_grt_r13t``): 371 regions, 443 hold buffers
+at the tree step, no overflow. The enable pins' slew on the global routes
+at SS, before any repair (``signoff``-style limit of 320 ps, read in a
+session of its own):
+
+======================= ==================== ====================
+global routes, SS       run 12 (12 um)       run 13t (12 um, 64 pins)
+======================= ==================== ====================
+worst enable pin slew   733.1 ps             262.1 ps
+enable pins over 320 ps 2,323 of 16,149      0 of 16,149
+======================= ==================== ====================
+
+This test was not routed.
