@@ -157,7 +157,7 @@ its input 140.8 ps, and the far pins 677 ps. The partition's enable pins
 are denser there than the one per um2 that the region size assumed
 (175 pins in 144 um2), and one BUFx12f cannot drive them; the flow's slew
 repair at placement and at global routing did not mend it. The regions
-should be bounded by pin count, not by area alone; that is not yet done.
+are now bounded by pin count as well (below).
 
 ``runs/chan_r12_units.png`` is the finished partition of this run,
 coloured by unit (``make chan-units IMAGE_STAGE=6_final``).

@@ -96,7 +96,7 @@ been through `signoff run`.
 |---|---|---|
 | core clock across the hierarchy | the partitions' core pins on a matched trunk with a buffer beside each pin, the SRAM clocks on leaf-level drivers, one shared balance chain after the mux and a short one for the earlier branch, balanced again on the global routes | on the top's global routes of run 12 with leaf input repeaters at SS: the top's registers at 689.4 ps mean with 73.9 ps of skew, the partitions' at 697.9 ps (`top_grt_r12d`, not routed); the routed r12c without them: 126.2 ps of skew from one leaf fed over 113 um; the S branch's two mux enable flops at 708.4 ps (over 700 ps); flat timing needs both levels routed |
 | clock slew | the top's leaves at 20 registers within 40 um; leaves over 75 ps at SS split until none is over; a leaf input over 75 ps gets a repeater halfway (run `top_grt_r12d`); the partitions' `scan_clk` pins on a repeated trunk | `u_chan0/scan_clk` 47.0 ps (966.8 ps in run 11); worst register clock pin 74.0 ps at SS on the global routes of `top_grt_r12d` (about 50 ps at TT by the library's ratio, not measured at TT) |
-| scan enable slew | `scan_en` buffered by region at both levels; the partition's regions 12 um from run 12 | worse in run 12: 1,449 pins over 320 ps at SS, worst 677 ps behind one region buffer that drives 175 enable pins (up to 218 fF), more than a BUFx12f can; regions are to be bounded by pin count; run 11: 523 pins, 451 ps |
+| scan enable slew | `scan_en` buffered by region at both levels; the partition's regions 12 um from run 12, and at most 64 pins from the test after it | worse in run 12: 1,449 pins over 320 ps at SS, worst 677 ps behind one region buffer that drives 175 enable pins (up to 218 fF), more than a BUFx12f can; run 11: 523 pins, 451 ps. With regions also bounded at 64 pins, the global routes of a test run read 262.1 ps at worst and no enable pin over 320 ps (`chan_grt_r13t`, not routed) |
 | hold on scan hops, partition utilization | chains ordered by clock leaf after the tree; the partition's die sized for 62% at the outline goal | hold buffers at the partition's tree step 527 (run 12), 577 (run 11), 6,567 (run 10); 57.57% routed in run 11 (68.07% in run 10) |
 | hold repair at the top | not changed. Its tree step inserted 5,452 buffers in run 12, most at the host input registers, which take their hold from the input budgets and the clock's OCV | open |
 | partition slack | repair on the global routes with the constraints read there (`scripts/grt_repair.tcl`), in place of the flow's repair, which worked on budgets 78 ps off; the lane inputs take 170 ps of the cycle and 75 ps of held delay from the top (150 and 60 ps before); the ECO for the last picoseconds | run 12 routed, no ECO, sign-off's slack check: setup -8.1 ps in F and -4.5 ps in S, output setup -1.7 ps in S (run 11: -14.5 ps), no hold miss at SS (the lane input pin registers met), hold at FF -3.9 ps on 7 scan hops; the ECO was not run |
