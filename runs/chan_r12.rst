@@ -180,4 +180,19 @@ worst enable pin slew   733.1 ps             262.1 ps
 enable pins over 320 ps 2,323 of 16,149      0 of 16,149
 ======================= ==================== ====================
 
-This test was not routed.
+Its global routes were then repaired by ``scripts/grt_repair.tcl`` (with
+the lane input split of 170 ps and 75 ps, which the test's flow already
+read from placement on)::
+
+    Global-route repair before slow: setup -10.7 ps
+    Global-route repair before slow: hold -0.5 ps
+    [INFO RSZ-0038] Inserted 12 buffers in 6 nets.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    Global-route repair after slow: setup -1.7 ps
+    Global-route repair after slow: hold 2.2 ps
+    Global-route repair before fast: hold -19.5 ps
+    [INFO RSZ-0032] Inserted 146 hold buffers.
+    Global-route repair after fast: hold 2.0 ps
+
+against -37.3 ps and -54.2 ps at SS, and -77.8 ps at FF, before the repair
+of run 12. This test was not routed.
