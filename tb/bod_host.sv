@@ -38,6 +38,12 @@ module bod_host
   bit pair_alarm = 0;
   int unsigned busy_rise_cycle [RANKS] = '{default: 0};
 
+  // Core clock switch as the host outputs show it
+  bit switch_from = 0;
+  bit switch_seen = 0;
+  bit switch_skip = 0;
+  bit switch_alarm = 0;
+
   initial begin
     freq_req = 1'b0;
     freq_sel = 1'b0;
@@ -280,6 +286,10 @@ module bod_host
           freq_window = 1;
           freq_request_cycle = core_cycle;
           freq_state = FREQ_REQUEST;
+          switch_from = host_mode;
+          switch_seen = 0;
+          switch_skip = 0;
+          switch_alarm = 0;
         end
       end
       FREQ_REQUEST: begin
@@ -304,6 +314,9 @@ module bod_host
       end
     endcase
     freq_sel = freq_select;
+    if (freq_window && core_reset_held) begin
+      switch_skip = 1;
+    end
 
     // Commands, one per rank and cycle, as credits allow
     for (int x = 0; x < 2; x++) begin
@@ -376,6 +389,50 @@ module bod_host
       fail($sformatf("host outputs moved off a rising edge of core_clk_%s", host_mode ? "s" : "f"));
       clock_alarm = 1;
     end
+  end
+
+  // Read paths across the core clock switch
+  // The core mux may switch only once both read paths are empty, so a read or readback output that moves on or
+  // after the first new-set-point edge was still in flight at the switch. A core reset in the change moves the
+  // clock by itself, and the rest of that change is not judged.
+  logic [1:0] last_rd_valid [2] = '{default: 2'b00};
+  logic last_freq_ack = 1'b0;
+
+  always @(host_a_credit or host_a_status or host_a_rd_valid or host_b_credit or host_b_status or
+           host_b_rd_valid or freq_ack) begin
+    realtime rise_old;
+    realtime rise_new;
+    bit read_moved;
+    rise_old = switch_from ? rise_s : rise_f;
+    rise_new = switch_from ? rise_f : rise_s;
+    read_moved = host_a_rd_valid != last_rd_valid[0] || host_b_rd_valid != last_rd_valid[1];
+    if (core_reset_held) begin
+      switch_skip = 1;
+    end
+    if (checks_enabled && freq_window && !switch_skip && !switch_alarm && switch_from != freq_select) begin
+      if ($realtime == rise_new) begin
+        switch_seen = 1;
+      end
+      if ($realtime != rise_old && $realtime != rise_new) begin
+        fail("host outputs moved off the rising edges of both core set points during a frequency change");
+        switch_alarm = 1;
+      end else if (switch_seen && $realtime == rise_old) begin
+        fail($sformatf("host outputs moved on core_clk_%s after the core clock had switched to core_clk_%s",
+                       switch_from ? "s" : "f", switch_from ? "f" : "s"));
+        switch_alarm = 1;
+      end else if (switch_seen && read_moved) begin
+        fail($sformatf("%s (A %b, B %b), so a host read or readback was still in flight at the switch",
+                       $sformatf("read outputs moved after the core clock switched to core_clk_%s",
+                                 switch_from ? "f" : "s"), host_a_rd_valid, host_b_rd_valid));
+        switch_alarm = 1;
+      end else if (freq_ack && !last_freq_ack && $realtime != rise_new) begin
+        fail($sformatf("freq_ack rose on core_clk_%s, before the core clock switched", switch_from ? "s" : "f"));
+        switch_alarm = 1;
+      end
+    end
+    last_rd_valid[0] = host_a_rd_valid;
+    last_rd_valid[1] = host_b_rd_valid;
+    last_freq_ack = freq_ack;
   end
 
   always @(negedge host_clock) begin
