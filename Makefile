@@ -202,28 +202,30 @@ $(TOP_RESULTS)/5_1_grt_repaired.odb: $(TOP_RESULTS)/5_1_grt_unrepaired.odb
 	  GRT_REPAIR_OUTPUT=5_1_grt_repaired.odb RUN_LOG_NAME_STEM=5_1_grt_repair_fast run
 	cp $@ $(TOP_RESULTS)/5_1_grt.odb
 
-# The top's ECO swaps thresholds first, as the partition's: hold at the
-# fast corner, then setup and hold at the slow corner, on the routed
-# partition's views. The hold misses from the top's registers into the
-# partitions' pins that no swap mends (-12.1 ps at FF on 84 endpoints in
-# run 13b, driven by cells already at the slowest threshold) then get hold
-# buffers at the fast corner, whose nets alone are routed again. The core
-# branches were balanced on the global routes (scripts/core_rebalance.tcl),
-# so no clock buffer moves here.
-TOP_ECO_FAST = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_INPUT=5_3_fillcell.odb \
-  ECO_OUTPUT=5_4_eco_fast.odb RUN_LOG_NAME_STEM=5_4_eco_fast run
+# The top's ECO swaps thresholds alone, so its wires stay as they are.
+# Extraction put the routed trees about 10% faster than the global routes
+# (core registers 686.8 ps there and 619.1 ps routed, run top_route_r13),
+# so the balancing buffers first take slower thresholds until the top's
+# core registers and the partitions' reach 688 ps and the lane trees 410 ps
+# at SS, and a driver over the slew limit takes a faster one. Hold at FF
+# follows, with the launching register slowed where the endpoint's driver
+# is already at the slowest threshold, then setup and hold at SS. Each pass
+# leaves the cells of the passes before it as they are.
+TOP_ECO_CLOCK = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="clock slew" ECO_CORE_TARGET=688 \
+  ECO_LANE_TARGET=410 ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_clock.odb RUN_LOG_NAME_STEM=5_4_eco_clock run
+TOP_ECO_FAST = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_INPUT=5_4_eco_clock.odb \
+  ECO_SWAP_FIXED=$(abspath $(TOP_RESULTS))/5_4_eco_clock_swaps.txt ECO_OUTPUT=5_4_eco_fast.odb \
+  RUN_LOG_NAME_STEM=5_4_eco_fast run
 TOP_ECO_SLOW = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="setup hold" ECO_INPUT=5_4_eco_fast.odb \
-  ECO_SWAP_FIXED=$(abspath $(TOP_RESULTS))/5_4_eco_fast_swaps.txt ECO_OUTPUT=5_4_eco_swap.odb \
-  RUN_LOG_NAME_STEM=5_4_eco_slow run
-TOP_ECO_HOLD = $(ECO) ECO_CORNER=fast ECO_REPAIR=hold ECO_INPUT=5_4_eco_swap.odb ECO_OUTPUT=5_4_eco.odb \
-  RUN_LOG_NAME_STEM=5_4_eco_hold run
+  ECO_SWAP_FIXED="$(abspath $(TOP_RESULTS))/5_4_eco_clock_swaps.txt $(abspath $(TOP_RESULTS))/5_4_eco_fast_swaps.txt" \
+  ECO_OUTPUT=5_4_eco.odb RUN_LOG_NAME_STEM=5_4_eco_slow run
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(CHAN_ABSTRACT)
+	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_CLOCK) RUN_LOG_NAME_STEM=5_4_eco_clock_extract
+	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_CLOCK)
 	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_FAST) RUN_LOG_NAME_STEM=5_4_eco_fast_extract
 	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_FAST)
 	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_SLOW) RUN_LOG_NAME_STEM=5_4_eco_slow_extract
 	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_SLOW)
-	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_HOLD) RUN_LOG_NAME_STEM=5_4_eco_hold_extract
-	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_HOLD)
 	cp $@ $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt_repaired.odb $(GRT_ABSTRACT) FORCE
 	$(TOP_EARLY) NUM_CORES=$(TOP_CORES) route

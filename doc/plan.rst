@@ -442,6 +442,9 @@ and hold, at each corner, against external clocks with a fixed latency of
 700 ps (core) or 420 ps (lane). The core tree spans the top and the four
 partitions with a skew of at most 100 ps, and each lane tree spans its
 partition and its DFI slice in the top with a skew of at most 80 ps.
+Insertion is what the PHYs' DFI timing assumes, so it is held in F and S.
+In shift the PHYs' clocks stand still and every register runs on
+``scan_clk`` at 100 MHz, so there the clock tree check holds skew alone.
 
 Each partition builds its trees from its own pins. The lane pins drive the
 lane mux directly, and the tree below it is made of SLVT buffers with leaves
@@ -870,35 +873,41 @@ Each level gets a timing ECO between detailed routing and the finish stage.
 It loads one corner at a time, as sign-off times them, because in a session
 with both corners loaded the port budgets' reference pins and the
 generated clocks' latency take values of both. Each pass extracts the routed
-parasitics, reads the flow's constraints again on them, repairs, places
-only the new and resized cells, and removes the wires of the nets whose
-pins changed or moved. The first pass stops there, and the second routes
-the nets of both, so that two corners cost one detailed routing.
+parasitics in a session of its own, then reads them and the flow's
+constraints again and repairs. Extraction rewrites the routed wires in a
+form that the detailed router misreads: after it, the router's first
+iteration counted about 266,000 violations on the unedited top, against 107
+without it.
+
+The repairs swap thresholds alone (``ECO_MOVES=swap`` in
+``scripts/eco.tcl``). The flavours of a cell share its layout, so nothing
+is placed or routed again, and a pass takes a few minutes. A routed pass
+with buffers took 22 minutes a detailed-routing iteration on the top, and
+one with 112 hold buffers still stood at about 500 violations after four.
+Setup misses take the next faster threshold on the cells of the worst path
+and on the capturing register. Hold misses take the next slower threshold
+on the endpoint's driver, or on the launching register where the driver is
+already RVT, since RVT adds about 6 ps of clock-to-output at FF over LVT.
+Each swap is kept only where the other check still holds, and each pass
+leaves the cells of the passes before it as they are.
 
 In the partition the first pass repairs hold at FF and the second setup and
-hold at SS. Both use the flow's hold margin of 2 ps. At 6 ps, which would
-cover what flat timing reads worse inside a partition, 3,323 scan hops fell
-under the margin at FF. A hold miss that no buffer mends, because its setup
-share leaves no room, takes the next slower threshold on the cell that
-drives the endpoint if setup still holds. The lane input registers' misses
-at SS are of this kind: their input buffers go from LVT to RVT.
+hold at SS, both with the flow's hold margin of 2 ps.
 
-The top starts at SS, because it moves clock buffers. The core branches are
-balanced again on the routed tree, and a clock leaf whose slowest sink has
-more than 55 ps of slew at SS is split in two, the far half of its sinks
-going to a copy of its buffer placed among them. The SS to TT slew ratio of
-the leaves over the limit was 1.05 to 1.18 in run top_route_r9, so 55 ps at
-SS stays under the TT limit of 60 ps. Slew, setup and hold are then
-repaired at SS, and slew and hold at FF in the second pass. Where the core
-or a lane tree is over its insertion limit, balancing buffers come out of
-the chain that all its registers share (``ECO_CORE_LIMIT``,
-``ECO_LANE_LIMIT``), which moves the partition's registers and the DFI
-slice together and leaves their skew as it was.
-
-Each pass's input is extracted in a session of its own, and the repair
-session reads that SPEF. Extraction rewrites the routed wires in a form that
-the detailed router misreads: after it, the router's first iteration counted
-about 266,000 violations on the unedited top, against 107 without it.
+At the top a pass at SS comes first and brings the clock trees to their
+targets. Extraction puts the routed trees about 10% faster than the global
+routes do: the top's core registers read 686.8 ps on the global routes and
+619.1 ps routed in run top_route_r13, and the DFI slices about 401 and
+359 ps. Because the partitions' share of the core insertion comes from
+their views and does not shrink, the partitions' registers then sat 29 ps
+after the top's, which cost hold into the partitions' pins at FF. The
+balancing chains and the upper levels of the top's register tree take
+slower thresholds until the top's core registers and the partitions' both
+reach 688 ps at SS, and the lane chains and each DFI slice's chain until
+the lane trees reach 410 ps. The shared chain moves both core branches,
+and the branch chains move one. A driver whose net is over the slew limit
+takes a faster threshold in the same pass. Hold at FF and then setup and
+hold at SS follow, with a hold margin of 3 ps.
 
 RTL freeze
 ----------

@@ -34,6 +34,21 @@ With the new checks the top catches 29 of 30 mutants and 20 of 20 in control
 logic, and the partition 29 of 30 and 19 of 20. The twelve runs take 8.6 s
 together.
 
+The ``host_idle`` survivor was looked at again. The bench's host now also
+checks, from the ports alone, that no read or readback output moves on or
+after the first edge of the new set point, that no host output moves on the
+old set point once the new one has been seen, and that ``freq_ack`` rises on
+the new set point. The check was seen to fail on a copy of the RTL in which
+the core mux takes the new set point on entering the drain state, and it
+passes on the design and on the mutant. A scratch stress run (not kept in
+the repository) made 48 frequency changes with 1 to 16 reads per rank issued
+just before ``freq_req`` and return latencies of 1 to 12 cycles. In every
+change the host read paths were idle at least six core cycles before the
+last partition's drain answer arrived, because a partition answers only once
+its read return FIFO is empty on the lane side, which follows the top's last
+pop. With ``host_idle`` stuck at 1 the drain therefore ends in the same cycle,
+and no test at the ports can tell the mutant from the design.
+
 The busy bound rests on the specification's two-stage synchronizers and a
 single reset distribution stage counted at their shortest, since the
 specification gives no stage count for the reset path. It catches the

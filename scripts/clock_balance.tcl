@@ -474,3 +474,217 @@ proc trim_core_root {limit} {
     remove_buffers {*}[lrange $chain 0 [expr {$count - 1}]]
   }
 }
+
+# Clock sinks far from their leaf
+# A leaf can keep a few sinks far from the rest, such as three host
+# registers 70 um from clkbuf_leaf_18_core_clk, which read 67.0 ps of slew
+# at TT on the routed top (run top_route_r13). Such a sink moves to the
+# nearest leaf buffer of the same clock that is less than half as far.
+proc move_far_clock_sinks {limit} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]] && ![string match clkbuf_leaf_input_* [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL"} {
+        lappend leaves [list $inst $net [lsort [lmap clock [get_property [get_pins [$inst getName]/Y] clocks] {get_name $clock}]]]
+      }
+    }
+  }
+  set moved 0
+  foreach entry $leaves {
+    lassign $entry inst net clocks
+    lassign [$inst getLocation] lx ly
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew <= $limit} continue
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+      set nearest ""
+      set best [expr {$distance / 2}]
+      foreach other $leaves {
+        lassign $other other_inst other_net other_clocks
+        if {$other_inst eq $inst || $other_clocks ne $clocks} continue
+        lassign [$other_inst getLocation] ox oy
+        set other_distance [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$other_distance < $best} {
+          set best $other_distance
+          set nearest $other
+        }
+      }
+      if {$nearest eq ""} continue
+      $iterm disconnect
+      $iterm connect [lindex $nearest 1]
+      puts [format "Clock sink %s: %.1f ps of slew, %.1f um from %s, moved to %s at %.1f um" \
+        [get_full_name $pin] $slew [ord::dbu_to_microns $distance] [$inst getName] \
+        [[lindex $nearest 0] getName] [ord::dbu_to_microns $best]]
+      incr moved
+    }
+  }
+  puts "Clock sinks moved to a nearer leaf: $moved"
+  return $moved
+}
+
+# Balance by threshold on the routed tree
+# Extraction put the routed top's trees about 10% faster than the global
+# routes did (core registers 686.8 ps there, 619.1 ps routed, run
+# top_route_r13). The balancing buffers and the upper tree take slower
+# thresholds until each branch reaches its target. A threshold swap keeps
+# the cell's layout, so nothing is routed again. Each group of cells steps
+# together, one flavour at a time, and a step that would pass the ceiling
+# is taken back.
+proc slower_master {master} {
+  foreach {from to} {_SL$ _L _L$ _R} {
+    if {[regsub $from $master $to slower]} {
+      set cell [get_lib_cells -quiet */$slower]
+      return [expr {[llength $cell] ? [get_name [lindex $cell 0]] : ""}]
+    }
+  }
+  return ""
+}
+
+proc swap_slower {groups measure target ceiling} {
+  set now [{*}$measure]
+  set swapped 0
+  foreach group $groups {
+    while {$now < $target} {
+      set masters [lmap name $group {get_property [get_cells $name] ref_name}]
+      set slower [lmap master $masters {slower_master $master}]
+      if {"" in $slower} break
+      foreach name $group master $slower {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      }
+      set after [{*}$measure]
+      if {$after > $ceiling} {
+        foreach name $group master $masters {
+          replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+        }
+        break
+      }
+      set now $after
+      incr swapped [llength $group]
+    }
+    if {$now >= $target} break
+  }
+  return [list $now $swapped]
+}
+
+# Clock buffers of a tree below a net by level, leaf buffers left out
+proc tree_levels {net} {
+  set levels {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set level {}
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} continue
+        lappend level [$inst getName]
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {[llength $level]} {
+      lappend levels $level
+    }
+    set nets $next
+  }
+  return $levels
+}
+
+proc core_top_mean {} {
+  return [mean_arrival $::swap_registers core_clk_f]
+}
+
+proc core_chan_mean {} {
+  return [expr {[mean_arrival [get_pins u_chan*/core_clk] core_clk_f] + $::swap_core_latency}]
+}
+
+# The branch nearest its own target, by how far it stands past it
+proc core_later_excess {} {
+  return [expr {max([core_top_mean] - $::swap_top_target, [core_chan_mean] - $::swap_trunk_target)}]
+}
+
+proc pin_arrival {pin clock} {
+  sta::find_timing
+  return [latency [get_pins $pin] $clock]
+}
+
+proc balance_core_by_swaps {target ceiling trunk_target trunk_ceiling} {
+  set block [ord::get_db_block]
+  set ::swap_registers [core_registers]
+  set ::swap_core_latency [view_latency core_clk]
+  puts [format "Core swap balance: top registers %.1f ps, partition registers %.1f ps" [core_top_mean] [core_chan_mean]]
+
+  # Shared chain for the later branch, then each branch on its own
+  set chains [core_chains]
+  set groups [lmap name [dict get $chains shared] {list $name}]
+  set ::swap_top_target $target
+  set ::swap_trunk_target $trunk_target
+  lassign [swap_slower $groups core_later_excess 0 [expr {min($ceiling - $target, $trunk_ceiling - $trunk_target)}]] now count
+  puts [format "Core swap balance: shared chain, top registers %.1f ps, partition registers %.1f ps, %d swaps" \
+    [core_top_mean] [core_chan_mean] $count]
+
+  set groups [lmap name [dict get $chains top] {list $name}]
+  set top_root [[sta::sta_to_db_pin [get_pins [lindex [dict get $chains top_loads] 0]]] getNet]
+  if {[llength [dict get $chains top]]} {
+    set top_root [[[$block findInst [lindex [dict get $chains top] end]] findITerm Y] getNet]
+  }
+  set groups [concat $groups [tree_levels $top_root]]
+  lassign [swap_slower $groups core_top_mean $target $ceiling] now count
+  puts [format "Core swap balance: top registers %.1f ps, %d swaps" $now $count]
+
+  set groups [list core_trunk_root [list core_trunk_west core_trunk_east] \
+    [lsort [lmap inst [$block getInsts] {expr {[string match core_trunk_pin_* [$inst getName]] ? [$inst getName] : [continue]}}]]]
+  lassign [swap_slower $groups core_chan_mean $trunk_target $trunk_ceiling] now count
+  puts [format "Core swap balance: partition registers %.1f ps, %d swaps" $now $count]
+}
+
+proc lane_partition_mean {n set_point} {
+  return [expr {[pin_arrival u_chan$n/lane_clk_$set_point lane${n}_clk_$set_point] + [view_latency lane_clk_$set_point]}]
+}
+
+proc lane_slice_mean {n} {
+  return [slice_mean_arrival $n [slice_registers $n] lane${n}_clk_io]
+}
+
+proc lane_later_mean {n set_point} {
+  set partition [lane_partition_mean $n $set_point]
+  return [expr {$set_point eq "f" ? max($partition, [lane_slice_mean $n]) : $partition}]
+}
+
+# Each lane pin's chain and the buffers ahead of it, then the slice's own
+# chain from the partition's lane_clk_io
+proc balance_lanes_by_swaps {target ceiling} {
+  set block [ord::get_db_block]
+  for {set n 0} {$n < 4} {incr n} {
+    foreach set_point {f s} {
+      set pin u_chan$n/lane_clk_$set_point
+      set cells {}
+      set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+      while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        lappend cells [list [$inst getName]]
+        set net [[$inst findITerm A] getNet]
+      }
+      lassign [swap_slower $cells [list lane_later_mean $n $set_point] $target $ceiling] now count
+      puts [format "Lane swap balance: %s, partition %.1f ps, %d swaps" $pin [lane_partition_mean $n $set_point] $count]
+    }
+    set io_net [[sta::sta_to_db_pin [get_pins u_chan$n/lane_clk_io]] getNet]
+    set root ""
+    foreach iterm [$io_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set root [$iterm getInst]
+      }
+    }
+    set groups [lmap name [lindex [follow_chain $root] 0] {list $name}]
+    lassign [swap_slower $groups [list lane_slice_mean $n] $target $ceiling] now count
+    puts [format "Lane swap balance: slice %d at %.1f ps, %d swaps" $n $now $count]
+  }
+}

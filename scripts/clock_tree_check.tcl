@@ -133,12 +133,14 @@ foreach clock [all_clocks] {
 
   # A partition holds only its share of the tree, so its figures are not
   # held to the limits of the whole tree. The PHYs assume the mean
-  # insertion, so the mean is held to the insertion limit.
+  # insertion, so the mean is held to the insertion limit. In shift the
+  # PHYs' clocks stand still and every register runs on scan_clk, so the
+  # insertion that their DFI timing assumes is held in F and S only.
   if {$top && $skew_limit ne ""} {
     if {$skew > $skew_limit} {
       fail skew/$name/$corner [format "%.1f ps over %.1f ps" $skew $skew_limit]
     }
-    if {$corner eq "slow" && $mean > $insertion_limit} {
+    if {$corner eq "slow" && ![string match *shift $mode] && $mean > $insertion_limit} {
       fail insertion/$name/$corner [format "mean %.1f ps over %.1f ps" $mean $insertion_limit]
     }
   }

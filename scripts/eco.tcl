@@ -203,44 +203,116 @@ proc eco_swap_hold {margin} {
       if {![llength $endpoint]} {
         set endpoint [get_ports $name]
       }
+      # The endpoint's driver first, then the launching register, whose
+      # clock-to-output grows by about 6 ps at FF from LVT to RVT, then the
+      # capturing register, whose hold time falls by about 4 ps
       set driver [get_pins -quiet -of_objects [get_nets -of_objects $endpoint] -filter "direction == output"]
       if {[llength $driver] != 1} continue
-      set cell [get_cells -of_objects $driver]
-      if {[eco_clock_cell $cell] || [info exists ::eco_swap_fixed([string map {\\ {}} [get_full_name $cell]])]} continue
-      set master [get_property $cell ref_name]
-      set slower [eco_swap_master $master slower]
-      if {$slower eq ""} continue
-      set before [eco_endpoint_slack $endpoint min]
-      replace_cell $cell $slower
-      set hold [eco_endpoint_slack $endpoint min]
-      set setup [eco_through_slack $driver max]
-      set others [eco_through_slack $driver min]
-      if {$setup < 0 || $hold <= $before || ($others < $margin && $others < min($before, $hold))} {
-        replace_cell $cell [lindex [get_lib_cells */$master] 0]
-        continue
+      set path [lindex [find_timing_paths -path_delay min -to $endpoint] 0]
+      set candidates [list $driver]
+      set start [get_property $path startpoint]
+      if {![get_property $start is_port]} {
+        set launch [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "direction == output"]
+        if {[llength $launch] == 1 && [get_full_name $launch] ne [get_full_name $driver]} {
+          lappend candidates $launch
+        }
       }
-      incr swapped
-      incr progress
+      if {![get_property $endpoint is_port]} {
+        set capture [get_cells -of_objects $endpoint]
+        set outputs [get_pins -quiet -of_objects $capture -filter "direction == output"]
+        if {[llength $outputs] == 1 && [get_property $capture is_hierarchical] == 0
+            && [get_full_name $outputs] ni [lmap pin $candidates {get_full_name $pin}]} {
+          lappend candidates $outputs
+        }
+      }
+      foreach pin $candidates {
+        set cell [get_cells -of_objects $pin]
+        if {[eco_clock_cell $cell] || [info exists ::eco_swap_fixed([string map {\\ {}} [get_full_name $cell]])]} continue
+        set master [get_property $cell ref_name]
+        set slower [eco_swap_master $master slower]
+        if {$slower eq ""} continue
+        set before [eco_endpoint_slack $endpoint min]
+        replace_cell $cell $slower
+        set hold [eco_endpoint_slack $endpoint min]
+        set setup [expr {min([eco_through_slack $pin max], [eco_endpoint_slack $endpoint max])}]
+        set others [eco_through_slack $pin min]
+        if {$setup < 0 || $hold <= $before || ($others < $margin && $others < min($before, $hold))} {
+          replace_cell $cell [lindex [get_lib_cells */$master] 0]
+          continue
+        }
+        incr swapped
+        incr progress
+        if {$hold >= $margin} break
+      }
     }
     if {!$progress} break
   }
   puts "ECO hold swaps: $swapped"
 }
 
-# Cells that an earlier pass swapped at its corner are left as they are
-# (ECO_SWAP_FIXED, a list of instance names).
+# Nets over the slew limit take a faster threshold on their driver, whose
+# stronger output mends a few picoseconds of slew on a long net
+proc eco_swap_slew {margin} {
+  set swapped 0
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set report [sta::redirect_string_end]
+  foreach line [split $report \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set name [lindex $line 0]
+    set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
+    if {![llength $pin]} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    while {[set faster [eco_swap_master [get_property $cell ref_name] faster]] ne ""} {
+      set before [get_property $pin slew_max]
+      set current [get_property $cell ref_name]
+      replace_cell $cell $faster
+      sta::find_timing
+      if {[get_property $pin slew_max] >= $before || [eco_through_slack $driver min] < $margin} {
+        replace_cell $cell [lindex [get_lib_cells */$current] 0]
+        break
+      }
+      incr swapped
+    }
+    puts [format "ECO slew %s: %.1f ps, driver %s %s to %s" $name [get_property $pin slew_max] \
+      [get_full_name $cell] $master [get_property $cell ref_name]]
+  }
+  puts "ECO slew swaps: $swapped"
+}
+
+# Cells that earlier passes swapped are left as they are (ECO_SWAP_FIXED,
+# files that list instance names).
 if {[env_var_equals ECO_MOVES swap]} {
   array set ::eco_swap_fixed {}
   if {[info exists ::env(ECO_SWAP_FIXED)]} {
-    set file [open $::env(ECO_SWAP_FIXED)]
-    foreach name [split [string trim [read $file]] \n] {
-      set ::eco_swap_fixed([string map {\\ {}} $name]) 1
+    foreach path $::env(ECO_SWAP_FIXED) {
+      set file [open $path]
+      foreach name [split [string trim [read $file]] \n] {
+        set ::eco_swap_fixed([string map {\\ {}} $name]) 1
+      }
+      close $file
     }
-    close $file
   }
   array set master_before_swap {}
   foreach inst [$block getInsts] {
     set master_before_swap([$inst getName]) [[$inst getMaster] getName]
+  }
+
+  # Clock trees to their targets at this corner (ECO_CORE_TARGET and
+  # ECO_LANE_TARGET, ps), each with a ceiling 7 ps above
+  if {"clock" in $::env(ECO_REPAIR)} {
+    source $::env(PROJECT_DIR)/scripts/clock_balance.tcl
+    set ::balance_parasitics ""
+    set trunk_target [expr {[info exists ::env(ECO_TRUNK_TARGET)] ? $::env(ECO_TRUNK_TARGET) : $::env(ECO_CORE_TARGET)}]
+    balance_core_by_swaps $::env(ECO_CORE_TARGET) [expr {$::env(ECO_CORE_TARGET) + 7}] \
+      $trunk_target [expr {$trunk_target + 7}]
+    balance_lanes_by_swaps $::env(ECO_LANE_TARGET) [expr {$::env(ECO_LANE_TARGET) + 7}]
+  }
+  if {"slew" in $::env(ECO_REPAIR)} {
+    eco_swap_slew $::env(ECO_HOLD_MARGIN)
   }
   if {"setup" in $::env(ECO_REPAIR)} {
     eco_swap_setup $::env(ECO_HOLD_MARGIN)
@@ -262,7 +334,7 @@ if {[env_var_equals ECO_MOVES swap]} {
         [get_full_name [get_property $path endpoint]] [join $cells " "]]
     }
   }
-  set swaps [open $::env(RESULTS_DIR)/5_4_eco_$::env(ECO_CORNER)_swaps.txt w]
+  set swaps [open $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)]_swaps.txt w]
   set swapped_cells 0
   foreach inst [$block getInsts] {
     if {$master_before_swap([$inst getName]) ne [[$inst getMaster] getName]} {
@@ -316,7 +388,8 @@ if {$route} {
 # Core branches balanced again on the routed tree, and clock leaves split
 # where their slowest sink's slew is over ECO_CLOCK_SLEW (ps)
 if {[env_var_equals ECO_CORE_BALANCE 1] || [info exists ::env(ECO_CLOCK_SLEW)]
-    || [info exists ::env(ECO_LANE_LIMIT)] || [info exists ::env(ECO_CORE_LIMIT)]} {
+    || [info exists ::env(ECO_LANE_LIMIT)] || [info exists ::env(ECO_CORE_LIMIT)]
+    || [info exists ::env(ECO_CLOCK_FAR)]} {
   source $::env(PROJECT_DIR)/scripts/clock_balance.tcl
   set ::balance_parasitics ""
   set ::balance_stage eco_
@@ -326,6 +399,10 @@ if {[env_var_equals ECO_CORE_BALANCE 1]} {
 }
 if {[info exists ::env(ECO_CLOCK_SLEW)]} {
   split_clock_leaves $::env(ECO_CLOCK_SLEW)
+}
+# Clock sinks over ECO_CLOCK_FAR (ps) of slew move to a nearer leaf
+if {[info exists ::env(ECO_CLOCK_FAR)]} {
+  move_far_clock_sinks $::env(ECO_CLOCK_FAR)
 }
 # Core and lane trees under ECO_CORE_LIMIT and ECO_LANE_LIMIT (ps) of
 # insertion
@@ -452,10 +529,17 @@ global_route -end_incremental
 
 # The detailed router keeps a net's wires and skips it in its first
 # iterations only if it has no guides: with guides, track assignment laid
-# new wires over the old ones on every net.
+# new wires over the old ones on every net. Kept wires beside new ones
+# still left the router at 525 to 565 violations after two iterations for
+# eight edited nets (run top_route_r13), so with ECO_REROUTE_ALL=1 every
+# signal net is routed again from its guides, as in the flow's own
+# detailed routing.
 set kept 0
 foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  if {[env_var_equals ECO_REROUTE_ALL 1]} {
+    odb::dbWire_destroy [$net getWire]
+  } else {
     $net clearGuides
     incr kept
   }

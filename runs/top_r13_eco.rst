@@ -1,0 +1,83 @@
+Top run 13b: clock balance and hold on the routed top
+======================================================
+
+Run 13b was routed and finished with a threshold-swap ECO that repaired
+setup and part of hold (``runs/top_r13.rst``). Sign-off left hold at FF
+(-12.1 ps on 84 endpoints), clock slew at TT (3 pins at 67.0 ps) and one
+net's slew (356.1 ps) open, and the own checks found the trees about 10%
+faster than the global routes had read them. These records start again
+from the routed database of run 13b (``5_3_fillcell.odb``) with the
+partition views of the signed-off run 13.
+
+Run top_eco_r13c: balance by threshold
+--------------------------------------
+
+The routed trees sat under their targets: the top's core registers at
+619.2 ps and the partitions' at 648.0 ps against a window of 675 to 700
+ps, and the DFI slices at about 360 ps against 395 to 420 ps. The
+partitions' share of the core insertion comes from their views and does
+not shrink with the top's wires, so the partitions' registers came 29 ps
+after the top's, and the host interfaces' writes into the partitions' pins
+missed hold at FF. A first pass at SS now swaps the balancing chains and
+the upper levels of the top's tree to slower thresholds until both core
+branches reach 688 ps and the lane trees 410 ps (``ECO_REPAIR=clock``),
+and a driver whose net is over the slew limit takes a faster threshold
+(``slew``). Nothing is placed or routed. From the pass's log::
+
+    Core swap balance: top registers 619.2 ps, partition registers 648.0 ps
+    Core swap balance: shared chain, top registers 661.6 ps, partition registers 690.4 ps, 11 swaps
+    Core swap balance: top registers 688.7 ps, 6 swaps
+    Lane swap balance: u_chan0/lane_clk_f, partition 402.8 ps, 8 swaps
+    Lane swap balance: slice 0 at 411.7 ps, 4 swaps
+    ECO slew u_ret_align.count[12]$_SDFF_PP0_/SI: 311.4 ps, driver u_reduce.t1_sum_high[49]$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL
+
+The lane chains ran out of slower thresholds at 402.4 to 403.0 ps, inside
+the window. Two trials settled the core targets, each followed by the
+hold pass at FF. Aligning the four trunk pins to the latest one made
+partition 0 5.6 ps later and its write pins missed hold by 5.0 ps; with
+the top at 690 ps and the partitions at 680 ps the host input registers
+came later still. Both branches at 688 ps left the fewest misses.
+
+The hold pass at FF then found misses that no driver swap mends, because
+the driver was already RVT. It now also tries the launching register,
+whose clock-to-output grows by about 6 ps at FF from LVT to RVT, and the
+capturing register, whose hold time falls by about 4 ps.
+
+============================== ================= =================
+flow constraints               before            after
+============================== ================= =================
+clock pass, SS                 setup -89.4 ps    setup -100.8 ps
+hold pass, FF (302 swaps)      hold -8.2 ps      hold -3.9 ps
+setup pass, SS (64 swaps)      setup -100.7 ps   setup 0.2 ps,
+                                                 hold 0.8 ps
+============================== ================= =================
+
+The pass took nine minutes on six threads, and finishing seven more.
+Sign-off's timing, electrical and clocks checks on the finished top
+(``--only``, not a sign-off)::
+
+    FAIL  electrical   19 of 20 items passed
+            fail pending/*: nothing fails under the pending row bod_top:electrical: remove the row
+    OPEN  slack        57 of 63 items passed
+            fail hold/func_f/FF: -0.004139 ns, scan_in[30] to u_host_b.host_rd_data[39]$_DFF_P_/SI; 4 of 14760 endpoints miss
+            fail hold/func_s/TT: -0.000777 ns, host_a_cmd_valid[0] to u_host_a.cmd_valid_in[0]$_SDFF_PP0_/D; 1 of 14760 endpoints miss
+            fail hold/func_s/FF: -0.004602 ns, scan_in[30] to u_host_b.host_rd_data[39]$_DFF_P_/SI; 4 of 14760 endpoints miss
+            fail hold/shift/SS: -0.00616 ns, host_a_cmd_valid[0] to u_host_a.cmd_valid_in[0]$_SDFF_PP0_/D; 2 of 14760 endpoints miss
+            fail hold/shift/TT: -0.005239 ns, host_a_cmd_valid[0] to u_host_a.cmd_valid_in[0]$_SDFF_PP0_/D; 2 of 14760 endpoints miss
+            fail hold/shift/FF: -0.007819 ns, scan_in[30] to u_host_b.host_rd_data[39]$_DFF_P_/SI; 73 of 14760 endpoints miss
+    OPEN  clocks       48 of 51 items passed
+            fail slew/func_f/TT: 67.009 ps (at most 60), u_host_a.host_rd_tag[6]$_DFF_P_/CLK; 3 of 6336 pins over
+
+The net over the slew limit is mended and the writes into the partitions
+hold. What is left at FF are input ports into the host interfaces'
+registers: their paths run through an RVT hold buffer and an RVT buffer,
+and the capturing register is RVT, so no swap is left. In shift the port
+budgets count from ``scan_clk``'s mean, and 73 such paths miss by up to
+7.8 ps. The three clock pins at 67.0 ps are wire-bound (the same slew at
+SS and TT) and need their sinks moved, which a swap cannot do.
+
+The clock tree check now passes on the finished top in F, S and shift:
+core registers 688.6 ps mean at SS with 69.4 ps of skew (419.7 ps at FF),
+DFI slices 411.3 to 414.2 ps with 9.9 to 11.3 ps. In shift it holds skew
+alone, because there the PHYs' clocks stand still and the insertion that
+their DFI timing assumes does not apply.
