@@ -6,6 +6,7 @@ NUM_CORES ?= 8
 # global-route views, so make signoff shares the machine between them.
 CHAN_CORES ?= $(NUM_CORES)
 TOP_CORES ?= $(NUM_CORES)
+TOP_ECO_CORES ?= $(TOP_CORES)
 CHAN_ABSTRACT_SOURCE ?= 6_final
 
 # BUILD_DIR keeps trial runs apart from the main work areas.
@@ -202,30 +203,53 @@ $(TOP_RESULTS)/5_1_grt_repaired.odb: $(TOP_RESULTS)/5_1_grt_unrepaired.odb
 	  GRT_REPAIR_OUTPUT=5_1_grt_repaired.odb RUN_LOG_NAME_STEM=5_1_grt_repair_fast run
 	cp $@ $(TOP_RESULTS)/5_1_grt.odb
 
-# The top's ECO swaps thresholds alone, so its wires stay as they are.
-# Extraction put the routed trees about 10% faster than the global routes
-# (core registers 686.8 ps there and 619.1 ps routed, run top_route_r13),
-# so the balancing buffers first take slower thresholds until the top's
-# core registers and the partitions' reach 688 ps and the lane trees 410 ps
-# at SS, and a driver over the slew limit takes a faster one. Hold at FF
-# follows, with the launching register slowed where the endpoint's driver
-# is already at the slowest threshold, then setup and hold at SS. Each pass
-# leaves the cells of the passes before it as they are.
+# The top's ECO works on the routed top in eight passes, each at one
+# corner (scripts/eco.tcl). Extraction put the routed trees about 10%
+# faster than the global routes (core registers 686.8 ps there and 619.1 ps
+# routed, run top_route_r13), so a first pass at SS swaps the balancing
+# buffers to slower thresholds until the top's core registers and the
+# partitions' reach 688 ps and the lane trees 410 ps; a driver over the
+# slew limit takes a faster one. Threshold swaps for hold at FF and for
+# setup and hold at SS follow. The input paths into the host interfaces that still miss hold
+# then take hold buffers at FF with a 6 ps margin, which also covers the
+# later reference of the port budgets in shift, and clock sinks far from
+# their leaf move to a nearer one. Every net is then routed again from its
+# guides, since kept wires beside new ones left the router at about 500
+# violations. The three swap passes run once more on the new routes, the
+# first of them also bringing the partitions' lane registers in shift to
+# the top's registers on scan_clk. A last hold pass at FF reads the shift
+# constraints, whose port budgets count from scan_clk's mean. Each swap
+# pass leaves the cells of the passes before it as they are.
+TOP_SWAPS = $(foreach pass,$(1),$(abspath $(TOP_RESULTS))/5_4_eco_$(pass)_swaps.txt)
 TOP_ECO_CLOCK = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="clock slew" ECO_CORE_TARGET=688 \
-  ECO_LANE_TARGET=410 ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_clock.odb RUN_LOG_NAME_STEM=5_4_eco_clock run
-TOP_ECO_FAST = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_INPUT=5_4_eco_clock.odb \
-  ECO_SWAP_FIXED=$(abspath $(TOP_RESULTS))/5_4_eco_clock_swaps.txt ECO_OUTPUT=5_4_eco_fast.odb \
-  RUN_LOG_NAME_STEM=5_4_eco_fast run
-TOP_ECO_SLOW = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="setup hold" ECO_INPUT=5_4_eco_fast.odb \
-  ECO_SWAP_FIXED="$(abspath $(TOP_RESULTS))/5_4_eco_clock_swaps.txt $(abspath $(TOP_RESULTS))/5_4_eco_fast_swaps.txt" \
-  ECO_OUTPUT=5_4_eco.odb RUN_LOG_NAME_STEM=5_4_eco_slow run
+  ECO_LANE_TARGET=410 RUN_LOG_NAME_STEM=5_4_eco_$(2) ECO_INPUT=$(1).odb ECO_OUTPUT=5_4_eco_$(2).odb \
+  ECO_SWAP_FIXED="$(call TOP_SWAPS,$(3))" run
+TOP_ECO_FAST = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold RUN_LOG_NAME_STEM=5_4_eco_$(2) \
+  ECO_INPUT=$(1).odb ECO_OUTPUT=5_4_eco_$(2).odb ECO_SWAP_FIXED="$(call TOP_SWAPS,$(3))" run
+TOP_ECO_SLOW = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="setup hold" RUN_LOG_NAME_STEM=5_4_eco_$(2) \
+  ECO_INPUT=$(1).odb ECO_OUTPUT=$(4).odb ECO_SWAP_FIXED="$(call TOP_SWAPS,$(3))" run
+TOP_ECO_SHIFT = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(CURDIR)/constraints/bod_top_shift.sdc \
+  RUN_LOG_NAME_STEM=5_4_eco_shift ECO_INPUT=5_4_eco_final.odb ECO_OUTPUT=5_4_eco.odb \
+  ECO_SWAP_FIXED="$(call TOP_SWAPS,clock fast swap reclock refast final)" run
+TOP_ECO_ROUTE = $(ECO) ECO_CORNER=fast ECO_REPAIR=hold ECO_CLOCK_FAR=50 ECO_REROUTE_ALL=1 \
+  RUN_LOG_NAME_STEM=5_4_eco_route ECO_INPUT=5_4_eco_swap.odb ECO_OUTPUT=5_4_eco_route.odb run
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(CHAN_ABSTRACT)
-	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_CLOCK) RUN_LOG_NAME_STEM=5_4_eco_clock_extract
-	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_CLOCK)
-	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_FAST) RUN_LOG_NAME_STEM=5_4_eco_fast_extract
-	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_FAST)
-	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_SLOW) RUN_LOG_NAME_STEM=5_4_eco_slow_extract
-	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_SLOW)
+	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_CLOCK,5_3_fillcell,clock,) RUN_LOG_NAME_STEM=5_4_eco_clock_extract
+	$(TOP) ECO_HOLD_MARGIN=3 $(call TOP_ECO_CLOCK,5_3_fillcell,clock,)
+	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_FAST,5_4_eco_clock,fast,clock) RUN_LOG_NAME_STEM=5_4_eco_fast_extract
+	$(TOP) ECO_HOLD_MARGIN=3 $(call TOP_ECO_FAST,5_4_eco_clock,fast,clock)
+	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_SLOW,5_4_eco_fast,swap,clock fast,5_4_eco_swap) RUN_LOG_NAME_STEM=5_4_eco_swap_extract
+	$(TOP) ECO_HOLD_MARGIN=3 $(call TOP_ECO_SLOW,5_4_eco_fast,swap,clock fast,5_4_eco_swap)
+	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route_extract
+	$(TOP) NUM_CORES=$(TOP_ECO_CORES) ECO_HOLD_MARGIN=6 $(TOP_ECO_ROUTE)
+	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_CLOCK,5_4_eco_route,reclock,clock) RUN_LOG_NAME_STEM=5_4_eco_reclock_extract
+	$(TOP) ECO_HOLD_MARGIN=3 ECO_SCAN_BALANCE=1 $(call TOP_ECO_CLOCK,5_4_eco_route,reclock,clock)
+	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_FAST,5_4_eco_reclock,refast,clock fast swap reclock) RUN_LOG_NAME_STEM=5_4_eco_refast_extract
+	$(TOP) ECO_HOLD_MARGIN=3 $(call TOP_ECO_FAST,5_4_eco_reclock,refast,clock fast swap reclock)
+	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_SLOW,5_4_eco_refast,final,clock fast swap reclock refast,5_4_eco_final) RUN_LOG_NAME_STEM=5_4_eco_final_extract
+	$(TOP) ECO_HOLD_MARGIN=3 $(call TOP_ECO_SLOW,5_4_eco_refast,final,clock fast swap reclock refast,5_4_eco_final)
+	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_SHIFT) RUN_LOG_NAME_STEM=5_4_eco_shift_extract
+	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_SHIFT)
 	cp $@ $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt_repaired.odb $(GRT_ABSTRACT) FORCE
 	$(TOP_EARLY) NUM_CORES=$(TOP_CORES) route

@@ -83,8 +83,15 @@ if {![file exists $spef]} {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+# ECO_SDC names one mode's constraints in place of the flow's. In shift the
+# port budgets count from scan_clk's mean, which the flow's constraints do
+# not give.
 set ::clock_tree_built 1
-source $::env(FLOW_SDC_FILE)
+if {[info exists ::env(ECO_SDC)]} {
+  source $::env(ECO_SDC)
+} else {
+  source $::env(FLOW_SDC_FILE)
+}
 set_propagated_clock [all_clocks]
 eco_slack before
 
@@ -302,7 +309,9 @@ if {[env_var_equals ECO_MOVES swap]} {
   }
 
   # Clock trees to their targets at this corner (ECO_CORE_TARGET and
-  # ECO_LANE_TARGET, ps), each with a ceiling 7 ps above
+  # ECO_LANE_TARGET, ps), each with a ceiling 7 ps above, and with
+  # ECO_SCAN_BALANCE=1 the partitions' scan clock in shift to the top's
+  # registers, less 20 ps
   if {"clock" in $::env(ECO_REPAIR)} {
     source $::env(PROJECT_DIR)/scripts/clock_balance.tcl
     set ::balance_parasitics ""
@@ -310,6 +319,9 @@ if {[env_var_equals ECO_MOVES swap]} {
     balance_core_by_swaps $::env(ECO_CORE_TARGET) [expr {$::env(ECO_CORE_TARGET) + 7}] \
       $trunk_target [expr {$trunk_target + 7}]
     balance_lanes_by_swaps $::env(ECO_LANE_TARGET) [expr {$::env(ECO_LANE_TARGET) + 7}]
+    if {[env_var_equals ECO_SCAN_BALANCE 1]} {
+      balance_scan_by_swaps 20
+    }
   }
   if {"slew" in $::env(ECO_REPAIR)} {
     eco_swap_slew $::env(ECO_HOLD_MARGIN)
