@@ -81,3 +81,57 @@ core registers 688.6 ps mean at SS with 69.4 ps of skew (419.7 ps at FF),
 DFI slices 411.3 to 414.2 ps with 9.9 to 11.3 ps. In shift it holds skew
 alone, because there the PHYs' clocks stand still and the insertion that
 their DFI timing assumes does not apply.
+
+Run top_eco_r13d: hold buffers and new routes
+---------------------------------------------
+
+Three ways to put buffers or moved sinks on the routed top kept the old
+wires and routed only the touched nets. Each time the detailed router
+found violations all over the die, not only at the edits, and converged
+slowly: 112 hold buffers on 424 nets stood at 503 violations after four
+iterations (run 13b), and an edit of eight nets (four far clock sinks and a
+slew buffer) at 555 and 524 after two, when it was stopped. With
+``ECO_REROUTE_ALL=1`` the pass keeps every net's guides and routes every
+net again, as the flow's own detailed routing does.
+
+The pass starts from the swapped database of run top_eco_r13c and works at
+FF with a hold margin of 6 ps, which covers the later reference of the
+port budgets in shift (the flow's constraints read those paths up to 4 ps
+better than the shift constraints do). It moved seven clock sinks that had
+over 50 ps of slew at FF to a leaf less than half as far away, and put in
+297 hold buffers, nearly all on the host interfaces' input paths::
+
+    Clock sink u_host_a.host_rd_tag[6]$_DFF_P_/CLK: 66.1 ps of slew, 80.0 um from clkbuf_leaf_18_core_clk, moved to clkbuf_leaf_14_core_clk at 9.9 um
+    Clock sinks moved to a nearer leaf: 7
+    [INFO RSZ-0046] Found 297 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 297 hold buffers.
+    [INFO DRT-0199]   Number of violations = 7988.
+    [INFO DRT-0199]   Number of violations = 703.
+    [INFO DRT-0199]   Number of violations = 285.
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO after fast: setup 171.7 ps, hold -2.9 ps
+
+Detailed routing took 65 minutes on ten threads, for part of it beside a
+second copy of the same pass that had been left running by mistake. The
+three swap passes then ran again on the new routes. The clock pass found
+the core branches at 689.1 and 692.3 ps and left them, and brought the
+partitions' lane registers in shift from 582 ps to 732 to 762 ps, next to
+the top's registers on ``scan_clk`` at 762.5 ps (94 swaps on the scan
+trunk and drops, which only ``scan_clk`` uses). Port budgets in shift
+count from ``scan_clk``'s mean, and in flat timing that mean had sat 70 ps
+before the top's registers. A last hold pass at FF on the shift
+constraints took the remaining three misses of -0.5 ps.
+
+=============================== =============== ================
+pass                            before          after
+=============================== =============== ================
+routed hold pass, FF            hold -4.1 ps    hold -2.9 ps
+hold swaps, FF (9)              hold -2.1 ps    hold 3.5 ps
+setup swaps, SS (9)             setup -13.9 ps  setup 0.1 ps
+hold swaps, FF, shift (19)      hold -0.5 ps    hold 0.1 ps
+=============================== =============== ================
+
+Sign-off's timing checks on the finished top (``--only``, not a sign-off)
+then found every item met, setup 0.164 ps and hold 0.097 ps, and a probe
+of the register clock pins at TT on the final SPEF read 51.3 ps at worst
+(the same probe read sign-off's 67.0 ps on run top_eco_r13c).

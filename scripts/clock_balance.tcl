@@ -688,3 +688,51 @@ proc balance_lanes_by_swaps {target ceiling} {
     puts [format "Lane swap balance: slice %d at %.1f ps, %d swaps" $n $now $count]
   }
 }
+
+# Scan clock to the partitions, by threshold
+# In shift the top's registers take scan_clk through the core tree, near
+# 690 ps, while each partition's lane registers take it through the scan
+# trunk and the partition's own tree, about 70 ps earlier (run
+# top_eco_r13c). Port budgets in shift count from scan_clk's mean, so the
+# trunk and drop buffers take slower thresholds until the partitions'
+# lane registers reach the top's. In F and S scan_clk stands still, so
+# this moves nothing there.
+proc scan_partition_arrival {ceiling} {
+  set latency [view_latency scan_clk]
+  set arrivals [lmap pin [get_pins u_chan*/scan_clk] {expr {[pin_arrival [get_full_name $pin] scan_clk] + $latency}}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  return [expr {$latest > $ceiling ? $latest : [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+proc balance_scan_by_swaps {margin} {
+  set registers {}
+  foreach pin [all_registers -clock_pins -clock scan_clk] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "bod_chan"} {
+      lappend registers $pin
+    }
+  }
+  set target [expr {[mean_arrival $registers scan_clk] - $margin}]
+  set ceiling [expr {$target + $margin}]
+  set order [lsort -real -index 1 [lmap pin [get_pins u_chan*/scan_clk] {list [get_full_name $pin] [pin_arrival [get_full_name $pin] scan_clk]}]]
+  set groups {}
+  foreach entry $order {
+    set net [[sta::sta_to_db_pin [get_pins [lindex $entry 0]]] getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} break
+      if {[list [$inst getName]] ni $groups} {
+        lappend groups [list [$inst getName]]
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  puts [format "Scan swap balance: top registers %.1f ps, partitions' lane registers from %.1f ps, %d buffers" \
+    [expr {$target + $margin}] [scan_partition_arrival 1e9] [llength $groups]]
+  lassign [swap_slower $groups [list scan_partition_arrival $ceiling] $target $ceiling] now count
+  set latency [view_latency scan_clk]
+  set arrivals [lmap pin [get_pins u_chan*/scan_clk] {expr {[pin_arrival [get_full_name $pin] scan_clk] + $latency}}]
+  puts [format "Scan swap balance: partitions' lane registers %s ps, %d swaps" \
+    [join [lmap arrival $arrivals {format %.1f $arrival}] " "] $count]
+}
