@@ -313,10 +313,12 @@ handoff:
 	$(HANDOFF)
 
 # Sign-off of both levels, then the project's own checks. Both sign-off runs
-# report even where the first fails.
+# report even where the first fails. Routing repeats exactly only at a fixed
+# thread count, so the counts are those of the released runs: ten for the
+# partition's routing and the top's routed ECO pass, five for the top.
 signoff:
-	$(MAKE) -j2 CHAN_CORES=9 TOP_CORES=5 chan-out $(TOP_RESULTS)/5_3_fillcell.odb
-	$(MAKE) top-out
+	$(MAKE) -j2 CHAN_CORES=10 TOP_CORES=5 chan-out $(TOP_RESULTS)/5_3_fillcell.odb
+	$(MAKE) TOP_ECO_CORES=10 top-out
 	status=0; \
 	signoff run signoff/bod_chan.toml || status=1; \
 	signoff run signoff/bod_top.toml || status=1; \
