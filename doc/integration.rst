@@ -12,13 +12,49 @@ to M6 inside a partition, so the chip routes over the block above M7 only.
 What the block does at its ports is given in the Aubisque-BOD interface,
 section Ports, and is not repeated here.
 
-The partition is signed off on run ``chan_route_r13``. The top is not:
-its run ``top_route_r13`` came out SIGNOFF OPEN with hold at FF, clock slew
-at TT and one net's slew open. Several sections below still give figures
-of the earlier runs ``chan_route_r10`` and ``top_route_r9``, routed on the
-earlier outline of 523.584 x 199.8 um, and say so. Every figure names the
-run that made it. The open items of runs 13 and 13b are gathered in one
-table at the end.
+The partition passes sign-off on run ``chan_route_r13``. The top's final
+database is run ``top_route_r13d`` (``top_eco_r13d`` in its run record),
+which is the routed top of run 13b repaired by a new ECO in place of run
+13b's own swap ECO. The new ECO balanced the clock trees by threshold
+swaps, put in 297 hold buffers with every net routed again, and then ran
+the swap passes once more. Its whole recorded sign-off ended with this
+line::
+
+    SIGNOFF PASS bod_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 22 12 10 11 11
+
+   * - level
+     - run
+     - sign-off
+     - worst setup
+     - worst hold
+     - cells routed
+     - SLVT share
+   * - ``bod_chan``
+     - ``chan_route_r13``
+     - PASS, 27 checks passed
+     - 0.8 ps
+     - 2.0 ps
+     - 44,745
+     - 14.5%
+   * - ``bod_top``
+     - ``top_route_r13d``
+     - PASS, 29 checks passed
+     - 0.2 ps
+     - 0.1 ps
+     - 27,618
+     - 6.9%
+
+The cell counts and SLVT shares come from the final layout check on the
+same databases, which also found the partition at 57.87% utilization.
+Two of the project's own checks still miss on these databases (the port
+check at FF and flat timing), so the block as a whole is not signed off.
+They are listed with their figures under Open items. Every figure below
+names the run that made it, and where a figure still comes from an older
+run, the text says so and why.
 
 Hand-off views
 --------------
@@ -52,8 +88,16 @@ those lines by the PHYs' paths (see Chip timing).
 
 The kit gives ``fakeregfile_128x64`` as LEF and Liberty only, so the top's
 GDS leaves its eight instances empty, and sign-off's DRC and LVS took them
-as black boxes by their LEF pins (``top_route_r9``). The chip must supply
+as black boxes by their LEF pins (``top_route_r13d``). The chip must supply
 their layout.
+
+Sign-off's DRC ran the deck on sampled windows, 231 of the top's 1,155
+(``top_route_r13d``) and 36 of the partition's 169 (``chan_route_r13``).
+It found no error apart from markers in the rules that stock blocks break
+too, 17 rules at the top and 13 in the partition. The kit has no LVS deck,
+so LVS traced the GDS's metal and vias to the cells' pins and extracted no
+device. At the top the partitions were traced to their pins and not
+checked inside, which the partition's own LVS covers.
 
 Pins
 ----
@@ -62,10 +106,9 @@ Every signal pin sits on the die edge on a routing track of its own, on M5 along
 the north and south edges and on M4 along the east edge. The top's pins
 follow its partitions. Each rank's host pins lie straight above its
 partition and each DFI port straight below it, in the same order as the
-partition's pins. The listing was read from the routed database of
-run ``top_route_r9`` and agrees with ``scripts/top_pins.tcl``, which has
-not changed since that run. On the current outline the partition pitch is
-134.784 um in place of 129.168 um, and the pins move with their partitions.
+partition's pins. The listing was read from the routed database of run
+``top_route_r13d`` and agrees with ``scripts/top_pins.tcl``. The
+partitions sit at a pitch of 134.784 um.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +164,7 @@ not changed since that run. On the current outline the partition pitch is
      - By chain, see Scan.
    * - supplies
      - VDD, VSS
-     - 148, 147 shapes
+     - 152, 151 shapes
      - M7
      - Straps over the whole die, see Power.
 
@@ -130,8 +173,8 @@ because readbacks use only subchannel A's rank 0 slot:
 ``host_a_rd_tag[17]``, ``host_b_rd_tag[17]`` and ``host_b_rd_tag[8]`` are
 always 0.
 
-The partition's pins (``scripts/chan_pins.tcl``), read from its abstract at
-the outline of runs 11 and 12, face the top's strip, the DFI slices and the
+The partition's pins (``scripts/chan_pins.tcl``), read from the abstract
+of run ``chan_route_r13``, face the top's strip, the DFI slices and the
 east scan ports:
 
 .. list-table::
@@ -198,48 +241,63 @@ port check (``scripts/clock_port_check.sh``) takes 502.1 ps and 300.7 ps.
 These are the FF insertion of a library tree that gives 700 ps and 420 ps at
 SS, because the PHYs' trees sit on the same die at the same corner. The
 check derives them in each run (``scripts/phy_tree_latency.tcl``), and the
-figures given are those of its run on ``top_route_r9`` with
-``chan_route_r10``. The model tree is described in the Aubisque-BOD
+figures given are those of its run on ``top_route_r13d`` with
+``chan_route_r13``. The model tree is described in the Aubisque-BOD
 interface, section Port timing.
 
 The table gives insertion as the mean from each clock pin to the
-registers, with skew, at SS unless stated. The targets are 700 ps with 100 ps of skew for ``core_clk`` and 420 ps with
-80 ps of skew for each lane clock.
+registers, with skew, at SS in F and S. The targets are 700 ps with 100 ps
+of skew for ``core_clk`` and 420 ps with 80 ps of skew for each lane clock.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 25 25 20
+   :widths: 24 30 30 16
 
    * - measured on
      - core
      - lane
      - run
    * - partition alone, routed, from its pins
-     - 201.0 ps, skew 23.8 ps
-     - 317.8 ps, skew 37.9 ps
-     - ``chan_route_r10``
+     - 207.5 ps, skew 30.5 ps
+     - 322.6 ps in F and 323.7 ps in S, skew 48.3 ps
+     - ``chan_route_r13``
    * - routed top, top's registers and DFI slices
-     - 724.6 ps in F, 725.1 ps in S, skew 101.2 ps
-     - slices 432.5 to 438.2 ps in F and S (479.0 to 634.8 ps in shift),
-       skew 8.6 to 12.4 ps
-     - ``top_route_r9``
+     - 689.1 ps in F and 687.0 ps in S, skew 69.5 ps and 72.0 ps
+     - slices 411.3 to 414.2 ps in F and 411.8 to 415.0 ps in S, skew
+       10.0 to 11.4 ps
+     - ``top_route_r13d``
    * - both levels flat, routed
-     - skew 272.7 ps at SS, 226.1 ps at FF
-     - skew 41.7 to 75.9 ps over SS and FF
-     - ``top_route_r9`` with ``chan_route_r10``
-   * - top on its global routes, on the partition's views
-     - top's registers 689.4 ps, skew 73.9 ps, partitions' registers
-       697.9 ps
-     - slices 391.0 to 393.0 ps, skew 11.7 to 14.5 ps
-     - ``top_grt_r12d``, not routed
+     - 694.5 ps in F and 692.5 ps in S, skew 69.5 ps and 72.0 ps
+     - 397.0 to 397.8 ps with the slices, skew 48.3 ps
+     - ``top_route_r13d`` with ``chan_route_r13``
 
-The flat core skew of runs 10 and 9 comes from the partitions' registers
-running 50 to 130 ps ahead of the top's on the routes (``top_grt_r9``). Run
-11 replaced the top's core distribution by a matched trunk to the
-partitions' pins and one balance chain shared by both branches, and on the
-global routes of ``top_grt_r12d`` the partitions' registers come 8.3 ps
-after the top's. Flat timing of the new distribution needs both levels of
-run 12 routed and finished.
+The first two rows come from the own clock tree check of each level and
+the last from flat timing. At FF the flat core tree reads 434.5 ps in F
+with 62.1 ps of skew, and the lane trees 233.9 to 234.3 ps with 41.2 ps.
+Sign-off's clock check on ``top_route_r13d`` read the worst register clock
+slew at TT at 51.3 ps against 60 ps, and the skew of the core port
+registers at SS at 46.4 ps against 50 ps in F.
+
+On runs 10 and 9 the flat core skew was 272.7 ps at SS, because the
+partitions' registers ran 50 to 130 ps ahead of the top's. Run 11 replaced
+the top's core distribution by a matched trunk to the partitions' pins and
+one balance chain shared by both branches. Run 13b balanced its trees on
+the global routes, whose parasitics put them about 10% slow, so the routed
+top came out under its insertion targets (top's registers 619.1 ps). The
+ECO of ``top_route_r13d`` balanced the trees again on the extracted routed
+top by threshold swaps. After the new routes its clock pass found the two
+core branches at 689.1 ps and 692.3 ps and left them.
+
+In shift the own clock tree check holds skew alone. Insertion is held in F
+and S only, because the PHYs' clocks stand still in shift and the
+insertion that their DFI timing assumes does not apply there. The scan
+clock to the partitions is instead balanced to the top's registers on
+``scan_clk``, since the port budgets in shift count from ``scan_clk``'s
+mean. The ECO's clock pass brought the partitions' lane registers in shift
+from about 582 ps to about 732 to 762 ps, against 762.5 ps for the top's
+registers (``top_route_r13d``). The own check on the same database reads
+the top's registers at 761.8 ps with 68.5 ps of skew and the DFI slices at
+740.4 to 772.5 ps with 10.0 to 11.4 ps.
 
 Chip timing
 -----------
@@ -250,7 +308,9 @@ Mode constraints
 Each mode file is complete for its mode, and the top is timed in one mode
 and one corner a session. With both corners loaded, the generated clock of
 a DFI slice takes the fast corner's arc through the partition, and its
-latency at SS reads 56 ps short (``top_grt_r9``).
+latency at SS reads 56 ps short. This was measured on the global routes of
+``top_grt_r9`` and not again on a later run, because the flow's repair and
+the own checks now load one corner a session.
 
 ================ =============== ============= ================================= ==================================
 mode             ``test_mode``   ``scan_en``   clocks passed                     file
@@ -307,32 +367,48 @@ Flat timing of the two levels
 ``scripts/flat_timing.sh`` reads both levels' final netlists and SPEF in one
 session, carries each partition's own exceptions per mode from its mode
 files, and keeps the registers behind clock gates timed. On the routed
-levels of ``top_route_r9`` with ``chan_route_r10``, every driver annotated:
+levels of ``top_route_r13d`` with ``chan_route_r13``, every driver annotated:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 55 35
+   :widths: 10 45 45
 
    * - mode
      - SS
      - FF
    * - F
-     - setup -46.4 ps (``scan_in[5]`` into ``u_chan0``), hold -65.0 ps
-       (``scan_in[29]``)
-     - hold -44.8 ps
+     - setup -5.7 ps on 47 endpoints, all on paths from input ports, the
+       worst at the host write data input registers
+       (``host_b_wr_data[91]``). From registers 15.5 ps. Hold met
+       (7.4 ps).
+     - hold -3.2 ps on 29 endpoints, the worst between the levels both
+       ways, from the partitions' return registers into the top
+       (``u_ret_align``, ``u_host_b``) and from the host interfaces into
+       the partitions' write pin registers
    * - S
-     - hold -65.9 ps (``scan_in[29]``)
-     - not in the record
+     - met (setup 110.5 ps, hold 7.4 ps)
+     - hold -3.2 ps on 29 endpoints, as in F
    * - shift
-     - hold -238.4 ps at the ports, whose budgets count from ``scan_clk``'s
-       mean over both levels, and -5.0 ps between registers
-     - hold -150.0 ps
+     - met (setup 144.6 ps, hold 7.4 ps)
+     - hold -28.7 ps on 397 endpoints, the worst at the host write data
+       input registers (``host_a_wr_data[148]``). From registers
+       -3.2 ps.
 
-The misses are at the scan ports and from the core tree's imbalance across
-the levels. The port check on the same levels met at SS in F and S (worst
-setup 21.6 ps, hold 36.0 ps). At FF it missed output hold by 39.5 ps at the
-host ports and by 9.8 to 12.8 ps at the DFI ports. The levels of runs 11
-and 12 have not yet been timed together.
+In flat timing the port budgets count from each clock's mean over the
+registers of both levels, while the top's sign-off counts from the mean
+over its own registers. In F at SS the flat core mean is 694.5 ps, 5.4 ps
+after the top's 689.1 ps, so the host inputs lose that much setup against
+sign-off, which met them by 0.2 ps. The worst misses in shift at FF are
+at the same input registers, which sign-off met by 0.1 ps. The worst
+register-to-register misses at FF cross the partition boundary, where the
+top's sign-off sees only the partitions' abstracts.
+
+The port check on the same levels met at SS in F and S (worst setup
+40.5 ps at the host inputs, worst hold 23.6 ps at the host outputs). At FF
+it missed output hold by 74.2 ps in F and 75.6 ps in S at the host ports,
+and by 39.5 to 41.8 ps at the DFI ports. At FF the top's core registers sit
+at 419.9 ps and the DFI slices at 233.4 to 235.5 ps, 82 ps and 65 to 67 ps
+before the 502.1 ps and 300.7 ps that the check assumes for the PHYs.
 
 Reset and frequency change
 --------------------------
@@ -391,29 +467,33 @@ A lane reset during a change delays it and never hangs it. A core reset
 during a change leaves the block in the requested mode, and it completes
 the handshake. The switching simulation (``scripts/switch_sim.sh``, F to S
 and back under traffic, on the frozen sources) found no mux output pulse
-shorter than 500 ps, against the limit of 450 ps, and no data lost.
+shorter than 500 ps, against the limit of 450 ps, and no data lost. With
+SDF delays from the final netlists of ``top_route_r13d`` and
+``chan_route_r13``, the five muxes alone, cut out with their input cones
+and switched 16 times, gave no pulse shorter than 483 ps at SS and 496 ps
+at FF (``scripts/switch_gate_sim.sh``). That run carries no traffic, so
+data loss is checked on the sources only.
 
 Scan
 ----
 
 All functional flops are scan flops, except the synchronizer stages, the
 clock muxes' control flops and the reset synchronizers. Each chain stays in
-one clock domain and holds at most 2,500 flops. The lengths were counted
-on the placements named in the table. Later runs reorder each chain by
-clock leaf but keep its flops, and the scan shift simulation checks every
-chain's length on the routed netlists.
+one clock domain and holds at most 2,500 flops. Each chain is ordered by
+clock leaf after the tree step. The lengths are those that the scan shift
+simulation measured through the routed netlists named in the table.
 
 ================= ================================ =========================== =============================
 chains            domain                           flops                       east edge ports
 ================= ================================ =========================== =============================
 7N to 7N+4        partition N, lane clock          2,447 each                  N = 3 beside ``u_chan3``,
-                                                   (``chan_place_r5``)         N = 0 to 2 on the top strip
+                                                   (``chan_route_r13``)        N = 0 to 2 on the top strip
 7N+5, 7N+6        partition N, core clock          1,890 each                  as above
-                                                   (``chan_place_r5``)
-28 to 30          top, core clock                  up to 1,631                 top strip, north end
-                                                   (``top_place_r4``)
+                                                   (``chan_route_r13``)
+28 to 30          top, core clock                  1,635, 1,635, 1,634         top strip, north end
+                                                   (``top_route_r13d``)
 31 to 34          DFI slice of partition 0 to 3,   355 each                    beside the south strip
-                  lane clock of that partition     (``top_place_r4``)
+                  lane clock of that partition     (``top_route_r13d``)
 ================= ================================ =========================== =============================
 
 Each chain's ``scan_in`` sits beside its ``scan_out``. Along the east edge
@@ -422,7 +502,9 @@ to 27 beside partition 3, and on the strip chains 0 to 20, then
 ``scan_clk``, ``scan_en`` and ``test_mode``, then chains 28 to 30. The nets
 to partitions 0 to 2 run west along the strip with a repeater every 75 um
 (``scripts/top_scan_repeaters.tcl``). On the global routes of ``top_grt_r9``
-the 450 um to partition 0 took 345 ps at SS through five repeaters.
+the 450 um to partition 0 took 345 ps at SS through five repeaters. That
+delay was not read again on a later run. The paths through these nets are
+timed in shift by sign-off, which met them on ``top_route_r13d``.
 
 Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1.
 ``test_mode`` puts ``scan_clk`` on the core tree and on every lane tree, and
@@ -434,15 +516,16 @@ chain's domain as well, the lane chains against their partition's
 constraints take ``scan_en`` and ``test_mode`` to change only while the
 set-point clocks are stopped. No capture mode is constrained, so capture
 at speed is not timed. Sign-off's equivalence check compared the levels
-with ``scan_en`` and ``test_mode`` at 0 (``chan_route_r10``,
-``top_route_r9``).
+with ``scan_en`` and ``test_mode`` at 0 (``chan_route_r13``,
+``top_route_r13d``).
 
 ``scan_en`` reaches its pins through regions, each square with a BUFx12f at
 its pins' centre (``scripts/scan_enable_tree.tcl``). The top's squares are
 24 um. The partition's are 12 um and, from the test run ``chan_grt_r13t``
-on, at most 64 pins. Every chain shifted a pattern through the routed
-netlists of ``chan_route_r10`` and ``top_route_r9``, and the partition's
-leaf-ordered chains through that of ``chan_route_r11``
+on, at most 64 pins. Every chain shifted a pattern with its expected
+length and inversion through the routed netlists, the partition's seven
+chains through that of ``chan_route_r13`` and all 35 chains from the top's
+pins through those of ``top_route_r13d`` and ``chan_route_r13``
 (``scripts/scan_shift_sim.sh``, ``scripts/scan_shift_top.sh``).
 
 Power
@@ -450,11 +533,11 @@ Power
 
 The block has one domain. Both levels use M1 and M2 rails (0.018 um wide,
 0.54 um pitch) and M5 and M6 straps at 5.4 um (0.12 um and 0.288 um wide).
-The partition's M6 straps run to its edges and are its supply pins, 69
-shapes per net in ``chan_route_r10``. The top adds M7 straps over the whole
+The partition's M6 straps run to its edges and are its supply pins, 72
+shapes per net in ``chan_route_r13``. The top adds M7 straps over the whole
 die (0.544 um wide, 10.8 um pitch), which are its supply pins and land on
-the partitions' M6 pins. In ``top_route_r9`` VDD has 148 pin shapes and VSS
-147, along each strap and at its north and south ends. The register files'
+the partitions' M6 pins. In ``top_route_r13d`` VDD has 152 pin shapes and
+VSS 151, along each strap and at its north and south ends. The register files'
 M4 supply pins are reached by M5 straps at 2.16 um (``scripts/top_pdn.tcl``,
 ``scripts/chan_pdn.tcl``).
 
@@ -471,18 +554,21 @@ RL = 12 in the sign-off bench check of both runs below. No corner is
 set in the configuration, so the check's default, the typical corner,
 applies. Glitch power is left out.
 
-=============== ============================== ================ ================ ===================
+=============== ============================== ================ ================ ====================
 level           power                          static drop      share of the 3%  run
-=============== ============================== ================ ================ ===================
-``bod_chan``    18.27 mW                       0.42% on VDD,    1.0%             ``chan_route_r10``
-                                               0.35% on VSS
-``bod_top``     164.2 mW, the whole block      1.50% and 1.59%  2.0%             ``top_route_r9``
-=============== ============================== ================ ================ ===================
+=============== ============================== ================ ================ ====================
+``bod_chan``    18.39 mW                       0.37% on VDD,    1.0%             ``chan_route_r13``
+                                               0.39% on VSS
+``bod_top``     165.0 mW, the whole block      1.44% on VDD,    2.0%             ``top_route_r13d``
+                                               1.55% on VSS
+=============== ============================== ================ ================ ====================
 
-The top's figure counts each partition at the 18.27 mW of its own run and
-each register file at 2.5 mW, the figure the specification gives. By
-difference the top's standard cells take about 71 mW. Neither level of runs 11
-and 12 has been through the power or IR check.
+The top's figure counts each partition at the 18.39 mW of its own run. The
+eight register files take 64.1 mW, 5.5 mW each from their Liberty view in
+the workload and the 2.5 mW each that the specification gives, which the
+sign-off limits add. The top's standard cells take 27.4 mW, of which
+8.7 mW is in the clock trees. The top's worst drop lies at the register
+files' clock drivers in the strip (10.8 mV on VSS).
 
 What rests on estimates
 -----------------------
@@ -491,23 +577,23 @@ The register file has a typical Liberty view only, which both corners use
 with a cell derate of 10% either way. Every figure of a path through a
 register file is an estimate. These paths are the read address from T0,
 the read data into T2 and the write at the end of T4, where T0 to T4 are
-the accumulator's pipeline stages. A register file's power is the fixed
-2.5 mW, so the top's power and both IR figures of the top are estimates
-too.
+the accumulator's pipeline stages. A register file's power is its
+Liberty figure with 2.5 mW added, so the top's power and both IR figures of
+the top are estimates too.
 
-Figures read on the global routes of a level, or at the top on the
-partition's global-route views (``top_grt_r11d``, ``top_grt_r12c``,
-``top_grt_r12d``, ``chan_grt_r13t``), are estimates until the level is
-routed. The top's sign-off timing of the partitions rests on their
-abstracts. The clock slew of ``top_grt_r12d`` at TT (about 50 ps) is scaled
-from SS by the library's ratio and not measured.
+The top's sign-off timing of the partitions rests on their abstracts, so
+only flat timing sees the paths that cross the boundary exactly. Two
+figures in these notes were read on the global routes of ``top_grt_r9`` and
+are estimates: the short latency of a DFI slice's generated clock with
+both corners loaded, and the delay of the scan repeater chain.
 
 Open items
 ----------
 
-The partition is signed off (run ``chan_route_r13``, SIGNOFF PASS). The
-top is not: its run ``top_route_r13`` is SIGNOFF OPEN. The items below are
-open on those two runs, and each stands in the project's pending list.
+The partition passes sign-off (``chan_route_r13``, SIGNOFF PASS), and the
+top's recorded sign-off of ``top_route_r13d`` gave SIGNOFF PASS. The
+items below are the project's own checks that still miss on these two
+databases.
 
 .. list-table::
    :header-rows: 1
@@ -516,33 +602,29 @@ open on those two runs, and each stands in the project's pending list.
    * - item
      - figure
      - run
-   * - top slack
-     - Setup met in every mode. Hold at FF -12.1 ps on 84 endpoints from
-       the host interfaces' registers into the partitions' write pins, and
-       -1.9 ps at TT in shift at ``scan_in[30]``.
-     - ``top_route_r13``
-   * - top clock slew
-     - 3 of 6,336 register clock pins over 60 ps at TT (67.0 ps).
-     - ``top_route_r13``
-   * - top electrical
-     - 5 pins of one scan-hop net over 320 ps at SS (356.1 ps).
-     - ``top_route_r13``
-   * - clock insertion (own check)
-     - The top's trees sit about 10% under their targets after routing:
-       core registers 619.1 ps mean (644.0 ps over both levels), DFI slices
-       about 359 ps, against 700 ps and 420 ps. Skew over both levels is
-       71.3 ps. In shift the slices read 575 to 597 ps from ``scan_clk``.
-     - ``top_route_r13`` with ``chan_route_r13``
-   * - port check (own check)
-     - At SS setup -30.5 ps at the host inputs and hold -37.5 ps at the
-       host outputs; at FF hold -94.2 ps at the host outputs and about
-       -55 ps at the DFI outputs. These follow from the early trees above.
-     - ``top_route_r13`` with ``chan_route_r13``
+   * - port check at FF (own check)
+     - Output hold -74.2 ps in F and -75.6 ps in S at the host ports, and
+       -39.5 to -41.8 ps at the DFI ports, against PHY clocks at 502.1 ps
+       and 300.7 ps. At FF the top's core registers sit 82 ps and its DFI
+       slices 65 to 67 ps before the PHYs' assumed insertion. At SS the
+       check is met in F and S.
+     - ``top_route_r13d`` with ``chan_route_r13``
    * - flat timing (own check)
-     - At SS setup -22.3 ps in F at the host write data inputs; at FF hold
-       -17.9 ps in F and S; in shift hold -66.6 ps at SS and -51.7 ps at FF.
-     - ``top_route_r13`` with ``chan_route_r13``
-   * - switching at gate level (own check)
-     - Shortest mux pulse 490 ps at SS and 496 ps at FF on the five muxes
-       with SDF delays. Data loss is checked on the sources only.
-     - ``top_route_r13`` with ``chan_route_r13``
+     - In F at SS setup -5.7 ps on 47 endpoints, the worst at the host
+       write data input registers. At FF hold -3.2 ps on 29 endpoints in
+       F and in S, the worst across the partition boundary. In shift at
+       FF hold -28.7 ps on 397 endpoints, the worst at the host write data
+       input registers. S at SS and shift at SS are met.
+     - ``top_route_r13d`` with ``chan_route_r13``
+
+The same run of the own checks passed the other 13. On the two databases
+these are the clock trees of both levels in F, S and shift, the final
+layout, scan shift through every chain, and switching at gate level. On
+the frozen sources they are the four-state reset check, the switching
+simulation and the proof of the core mux's select rules. Sign-off's mutation check
+passed with one survivor at the top, ``u_freq.host_idle`` stuck at 1.
+A partition answers the drain only once its read return FIFO is empty on
+the lane side, which follows the top's last pop, so the host read paths
+were idle at least six core cycles before the last answer in every change
+of a stress run, and no test at the ports can tell the mutant from the
+design.

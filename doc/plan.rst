@@ -909,6 +909,21 @@ and the branch chains move one. A driver whose net is over the slew limit
 takes a faster threshold in the same pass. Hold at FF and then setup and
 hold at SS follow, with a hold margin of 3 ps.
 
+The host interfaces' input paths then still missed hold at FF, through an
+RVT hold buffer and an RVT buffer into an RVT register, so one pass puts in
+hold buffers at FF with a margin of 6 ps. That margin covers the shift
+constraints, whose port budgets count from ``scan_clk``'s mean and read
+those paths up to 4 ps worse than the flow's constraints. The same pass
+moves a clock sink with over 50 ps of slew at FF to a leaf less than half
+as far away. Routing only the touched nets beside the old wires left the
+detailed router at about 500 violations after several iterations, so this
+pass keeps every net's guides and routes every net again, which converged
+in four iterations (7,988, 703, 285, 0). The three swap passes then run
+again on the new routes. Their clock pass also brings the partitions'
+lane registers in shift to the top's registers on ``scan_clk``, by slower
+thresholds on the scan trunk, which only shift uses. A last hold pass at
+FF reads the shift constraints.
+
 RTL freeze
 ----------
 
