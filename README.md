@@ -115,9 +115,9 @@ Open, each with its row in `signoff/pending`:
   of this release were built stage by stage with the committed scripts
   over several sessions (stage times below).
 
-A fresh clone passed CI (`.ci/run`, empty `HOME`) at commits `4f62d2b`,
-`a40bf58`, `3576de6`, `a5ec4cf` (with one core), `5354b25`, `7096c2a`
-(four cores) and `daebc0c` (six cores).
+A fresh clone passed CI (`.ci/run`, empty `HOME`, 14 checks) at commit
+`2c5a980` with four cores, as it had at `4f62d2b`, `a40bf58`, `3576de6`,
+`a5ec4cf` (with one core), `5354b25`, `7096c2a` and `daebc0c`.
 
 The closure work went class by class, at the causes, in runs 11 to 13d
 (`runs/chan_r11.rst`, `runs/chan_r12.rst`, `runs/chan_r13.rst`,
