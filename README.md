@@ -90,7 +90,7 @@ Closed:
   netlists, the four-state reset, the switching simulation on the sources
   and on the final netlists with SDF, and the proof of the core mux's select
   rules.
-- The top's mutation check passes; its one survivor (`rtl/top/bod_top.sv`,
+- The top's mutation check passes. Its one survivor (`rtl/top/bod_top.sv`,
   line 182, `u_freq.host_idle` stuck at 1) has no effect at the ports, as
   a port-level check of reads across the clock switch and a stress run
   showed (`runs/mutants.rst`).
@@ -105,12 +105,12 @@ Open, each with its row in `signoff/pending`:
   need that difference as hold delay at FF, or the tree more of its delay
   in wire. Not attempted yet. At SS the ports meet the fixed 700 and 420
   ps in F and S.
-- Flat timing across both levels: setup -5.7 ps in F at SS at the host_b
-  write data inputs, whose budget counts from the mean over both levels;
-  hold -3.2 ps at FF on 29 paths between the partitions' pins and the top's
-  registers; and in shift at FF -28.7 ps at the host write data inputs,
-  because the scan clock to the partitions was balanced at SS with RVT
-  swaps, which are relatively faster at FF.
+- Flat timing across both levels. In F at SS, setup is -5.7 ps at the
+  host_b write data inputs, whose budget counts from the mean over both
+  levels. At FF, hold is -3.2 ps on 29 paths between the partitions' pins
+  and the top's registers. In shift at FF, hold is -28.7 ps at the host
+  write data inputs, because the scan clock to the partitions was balanced
+  at SS with RVT swaps, which are relatively faster at FF.
 - `make signoff` has not been run whole from a clean checkout. The levels
   of this release were built stage by stage with the committed scripts
   over several sessions (stage times below).
