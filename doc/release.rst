@@ -1,0 +1,147 @@
+Aubisque-BOD release 1.0
+========================
+
+Release 1.0 is the block ``bod_top`` with its four copies of the hardened
+partition ``bod_chan``, routed to GDS in ASAP7 at 1.0 GHz at SS in F, S
+and scan shift. Both levels pass the sign-off command: each gave
+``SIGNOFF PASS`` in a whole recorded ``signoff run`` and again under the
+release bars (``signoff run --release``). The design as a whole
+is not signed off yet, because two of the project's own checks stay open
+(the port check at FF and flat timing across the two levels) and
+``make signoff`` has not been run whole from a clean checkout. The open
+items are listed at the end with their figures.
+
+Databases and commits
+---------------------
+
+Each level's final database was made by the committed flow of the commit
+named here and judged whole by a recorded ``signoff run`` at the commit
+named in the sign-off column. The figures in the README and in
+``runs/signoff.csv`` come from these runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 34 20 18
+
+   * - level
+     - run
+     - made by
+     - sign-off, recorded
+     - release bars
+   * - ``bod_chan``
+     - ``chan_route_r13``
+     - the flow of commit ``17f764c``, from synthesis through the swap ECO
+       and the finish stage
+     - SIGNOFF PASS at ``891b03d``
+     - SIGNOFF PASS under ``--release`` at ``12727b4`` (record compared, 22 of 22 figures within bounds)
+   * - ``bod_top``
+     - ``top_route_r13d``
+     - the flow of commit ``174b9ff`` through detailed routing (run 13b,
+       on the views of ``chan_route_r13``), then the ECO of commit
+       ``e65e55d`` (``make top-eco``) and the finish stage
+     - SIGNOFF PASS at ``12727b4``, 29 checks passed
+     - SIGNOFF PASS under ``--release`` at ``12727b4`` (30 checks passed, record compared, 22 of 22 figures within bounds)
+
+The top's ECO is written in the Makefile (``make top-eco``) as the
+sequence of passes that made this database from run 13b's routed top
+(``5_3_fillcell.odb``). The passes were run one by one with the same
+settings and thread counts, not as one make target. ``make signoff``
+rebuilds both levels from a clean checkout, runs ``signoff run`` on each,
+the own checks and the hand-off. It has not been run whole from a clean
+checkout, so it has not been shown that it reproduces these figures within
+the record check's bounds.
+
+Own checks
+----------
+
+The project's own checks (``scripts/own_checks.sh``) ran on the same two
+final databases.
+
+=============================== ======== =============================================================
+check                           result   figure
+=============================== ======== =============================================================
+clock trees, both levels,       pass     top's core registers 689.1 ps mean at SS with 69.5 ps of
+F, S and shift                           skew; DFI slices 411.3 to 414.2 ps with 10.0 to 11.4 ps
+final layout                    pass     top 27,618 cells, SLVT 6.9%; partition 57.87% utilization
+scan shift, 35 chains           pass     every chain of both final netlists, lengths and inversions
+switching at gate level         pass     shortest mux pulse 483 ps at SS and 496 ps at FF
+switching on the sources        pass     shortest mux pulse 500 ps, no data lost
+four-state reset                pass     no control output unknown after reset
+mux select proof                pass     the three rules of the core mux's exceptions proved
+port check                      open     met at SS; at FF output hold -74.2 ps (host) and -39.5 to
+                                         -41.8 ps (DFI)
+flat timing                     open     core over both levels 694.5 ps with 69.5 ps of skew (met);
+                                         F setup -5.7 ps at SS, hold -3.2 ps at FF, shift hold -28.7 ps
+                                         at FF
+=============================== ======== =============================================================
+
+Hand-off
+--------
+
+``make handoff`` built ``build/handoff`` from the two recorded sign-off
+runs, and checked every input against the checksums that sign-off
+recorded. What each file is for is given in the Aubisque-BOD integration
+notes, section Hand-off views. The manifest (``manifest.tsv``) gives each
+file's level, view, corner or mode, run, verdict, commit, origin and
+SHA-256. The table below is its summary for this release.
+
+The hand-off was built at commit ``9d55432``. The partition's files come from
+run ``chan_route_r13`` and the top's from ``top_route_r13d``.
+
+======================== ========== ======================== ================ ======== ================
+file                     level      view                     corner, mode     verdict  SHA-256, first 16
+======================== ========== ======================== ================ ======== ================
+``bod_chan.gds``         bod_chan   gds                      -                PASS     4313674f99b819cc
+``bod_top.gds``          bod_top    gds                      -                PASS     17456b7c1766cd25
+``bod_chan.lef``         bod_chan   lef                      -                PASS     ada27d31751d859f
+``bod_chan_slow.lib``    bod_chan   liberty                  SS               PASS     af20757e9707e731
+``bod_chan_typ.lib``     bod_chan   liberty                  TT               PASS     e675bebe5ab7ac40
+``bod_chan_fast.lib``    bod_chan   liberty                  FF               PASS     9020b9c743dea976
+``bod_chan.v``           bod_chan   netlist                  -                PASS     280859388e730d5b
+``bod_chan.pg.v``        bod_chan   netlist with power pins  -                PASS     8f8d0a0ffe7d6deb
+``bod_top.v``            bod_top    netlist                  -                PASS     8c82564ed17bfa77
+``bod_top.pg.v``         bod_top    netlist with power pins  -                PASS     a0e58eb0fc415586
+``bod_chan_slow.spef``   bod_chan   spef                     SS               PASS     c6ff95a151218ef4
+``bod_chan_typ.spef``    bod_chan   spef                     TT               PASS     c6ff95a151218ef4
+``bod_chan_fast.spef``   bod_chan   spef                     FF               PASS     c6ff95a151218ef4
+``bod_top_slow.spef``    bod_top    spef                     SS               PASS     69a2e7dc0bfb4a1a
+``bod_top_typ.spef``     bod_top    spef                     TT               PASS     69a2e7dc0bfb4a1a
+``bod_top_fast.spef``    bod_top    spef                     FF               PASS     69a2e7dc0bfb4a1a
+``bod_chan_func_f.sdc``  bod_chan   sdc                      func_f           PASS     3960823e11e728de
+``bod_chan_func_s.sdc``  bod_chan   sdc                      func_s           PASS     8c81713eea3a499e
+``bod_chan_shift.sdc``   bod_chan   sdc                      shift            PASS     ea817ba22c774588
+``bod_top_func_f.sdc``   bod_top    sdc                      func_f           PASS     bcb835faccd50637
+``bod_top_func_s.sdc``   bod_top    sdc                      func_s           PASS     1ebb6b79ff9b0844
+``bod_top_shift.sdc``    bod_top    sdc                      shift            PASS     b99792709ad1eb1d
+``switch.log``           bod_top    switching simulation     -                exit 0   234e21ea9a2a1fa3
+``switch_gate.log``      bod_top    switching simulation     -                exit 0   cac016b80c5a9f47
+======================== ========== ======================== ================ ======== ================
+
+Open items
+----------
+
+=============================== ================================================================
+item                            figure and cause
+=============================== ================================================================
+port check at FF                Output hold -74.2 ps (F) and -75.6 ps (S) at the host outputs
+                                and -39.5 to -41.8 ps at the DFI outputs, against the PHYs'
+                                insertion of 502.1 ps and 300.7 ps at FF. The top's core tree
+                                gives 434 ps at FF for 689 ps at SS, where the model tree gives
+                                502 ps for 700 ps, because much of its delay is in short
+                                balancing stages. The outputs need about 75 ps (host) and 40
+                                ps (DFI) of hold delay at FF, or a tree with more of its delay
+                                in wire.
+flat timing                     Setup -5.7 ps in F at SS at the host_b write data inputs (47
+                                endpoints), whose budget counts from the mean over both
+                                levels. Hold -3.2 ps at FF on 29 paths between the partitions'
+                                pins and the top's registers, where flat timing reads a
+                                partition's inside 4 to 6 ps worse than its views. Hold
+                                -28.7 ps at FF in shift at the host write data inputs (397
+                                endpoints), because the scan clock to the partitions was
+                                balanced at SS with RVT swaps, which are relatively faster at
+                                FF.
+``make signoff`` from a clean   Not run whole. The released levels were built stage by stage
+checkout                        with the committed scripts.
+SRAM timing and power           The register file has a typical view only, so every figure that
+                                rests on it is an estimate.
+=============================== ================================================================

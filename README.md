@@ -12,8 +12,8 @@ the host reads back.
 
 This is release 1.0. Both levels pass the sign-off command: the
 partition's run 13 and the top's run 13d each gave `SIGNOFF PASS` in a
-whole recorded `signoff run`, and the partition also passed the release
-bars (`signoff run --release`). The design as a whole is not signed off
+whole recorded `signoff run`, and both passed the release bars
+(`signoff run --release`). The design as a whole is not signed off
 yet, because two of the project's own checks still miss on the same
 databases (the port check at FF and flat timing) and `make signoff` has
 not been run whole from a clean checkout. Both stay open with their
@@ -81,8 +81,8 @@ Closed:
   recorded at `891b03d`), and passed the release bars
   (`signoff run --release`, `runs/chan_route_r13_release.txt`).
 - The top `bod_top` passes sign-off on run 13d (`SIGNOFF PASS` with 29
-  checks passing, recorded at `12727b4`, `runs/top_route_r13d_signoff.txt`).
-  Its release-bar run is recorded in `doc/release.rst`.
+  checks passing, recorded at `12727b4`, `runs/top_route_r13d_signoff.txt`),
+  and passed the release bars (`runs/top_route_r13d_release.txt`).
 - Own checks on the same two databases (`scripts/own_checks.sh`, 13 of 15
   pass): the clock trees of both levels in F, S and shift (the top's core
   registers 689.1 ps mean with 69.5 ps of skew, DFI slices 411.3 to 414.2
