@@ -45,7 +45,8 @@ named in the sign-off column. The figures in the README and in
 The top's ECO is written in the Makefile (``make top-eco``) as the
 sequence of passes that made this database from run 13b's routed top
 (``5_3_fillcell.odb``). The passes were run one by one with the same
-settings and thread counts, not as one make target. ``make signoff``
+settings, the routed pass on ten threads as the Makefile pins it, not as
+one make target. ``make signoff``
 rebuilds both levels from a clean checkout, runs ``signoff run`` on each,
 the own checks and the hand-off. It has not been run whole from a clean
 checkout, so it has not been shown that it reproduces these figures within

@@ -49,4 +49,4 @@ top_grt_r13b,bod_top,grt,-11.3,-,1.7,0,-,-,-,from global placement with 159 scan
 chan_route_r13,bod_chan,finish,0.8,0,2.0,0,0,9427.7,44745,SIGNOFF PASS (whole run, recorded); swap ECO: 48 hold swaps at FF and 1 setup swap at SS; detailed routing 2 h 44 min on 10 threads (23.6 GB; 18442/1906/1241/22/4/4/0); no slew over 320 ps; 57.87% utilization; SLVT 14.5%
 top_route_r13,bod_top,finish,0.9,-,-12.1,0,0,4295,27321,SIGNOFF OPEN (whole run recorded at 79ab1de): 26 passed; open slack (FF hold -12.1 on 84 endpoints into partition core_wr pins; shift TT hold -1.9), clocks (3 pins 67.0 ps at TT), electrical (5 pins of one scan-hop net at 356.1 ps); swap ECO 90 hold swaps at FF and 40 setup swaps at SS; detailed routing 1 h 19 min on 5 threads (7806/731/301/0); routed clock trees about 10% faster than on the global routes (core 619.1 ps mean)
 top_eco_r13c,bod_top,eco,0.2,-,-7.8,-,-,-,27321,run 13b's routed top with threshold swaps alone: clock pass at SS (core 619.2/648.0 to 688.7/690.2 ps; lanes to 402-403 ps and slices 412-415 ps; one slew driver to SLVT: 356.1 to 311.4 ps) then 302 hold swaps at FF (launching and capturing registers too) and 64 setup swaps at SS; sign-off timing (--only): hold at FF -7.8 ps in shift on 73 host input paths and -4.1 ps in F; clock slew 67.0 ps at TT on 3 pins (open); electrical met
-top_route_r13d,bod_top,finish,0.16,0,0.10,0,0,-,27618,routed hold pass at FF on top_eco_r13c (297 hold buffers; 7 far clock sinks moved; every net routed again from its guides in 65 min on 10 threads: 7988/703/285/0) then the swap passes again (scan clock balanced in shift: partitions' lane registers 582 to 732-762 ps against 762.5 ps) and a hold pass on the shift constraints (19 swaps); core 689.1 ps mean with 69.5 ps skew; slices 411.3-414.2 ps; worst clock slew 51.3 ps at TT
+top_route_r13d,bod_top,finish,0.16,0,0.10,0,0,4325.4,27618,SIGNOFF PASS (whole run recorded at 12727b4; 29 passed) and PASS under --release (30 passed); routed hold pass at FF on top_eco_r13c (297 hold buffers; 7 far clock sinks moved; every net routed again from its guides in 65 min on 10 threads: 7988/703/285/0) then the swap passes again (scan clock balanced in shift: partitions' lane registers 582 to 732-762 ps against 762.5 ps) and a hold pass on the shift constraints (19 swaps); core 689.1 ps mean with 69.5 ps skew; slices 411.3-414.2 ps; worst clock slew 51.3 ps at TT
