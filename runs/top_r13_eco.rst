@@ -135,3 +135,41 @@ Sign-off's timing checks on the finished top (``--only``, not a sign-off)
 then found every item met, setup 0.164 ps and hold 0.097 ps, and a probe
 of the register clock pins at TT on the final SPEF read 51.3 ps at worst
 (the same probe read sign-off's 67.0 ps on run top_eco_r13c).
+
+Sign-off of run 13d
+-------------------
+
+The finished top of run 13d is ``top_route_r13d``. A whole recorded
+``signoff run signoff/bod_top.toml --record`` (70 minutes on eight cores)
+and a run under the release bars (``--release``) both passed
+(``runs/top_route_r13d_signoff.txt``, ``runs/top_route_r13d_release.txt``)::
+
+    PASS  slack        63 of 63 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  clocks       51 of 51 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS bod_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS bod_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The own checks on the same databases (``scripts/own_checks.sh``) passed 13
+of 15. The clock trees pass at both levels in every mode: the top's core
+registers sit at 689.1 ps mean with 69.5 ps of skew at SS and the DFI
+slices at 411.3 to 414.2 ps. Two checks miss:
+
+=========================== ===================================================
+check                       result on runs 13d and 13
+=========================== ===================================================
+port check                  met at SS in F and S; at FF output hold -74.2 ps
+                            (host) and -39.5 to -41.8 ps (DFI)
+flat timing                 core over both levels 694.5 ps, skew 69.5 ps; F
+                            setup -5.7 ps at SS, hold -3.2 ps at FF, shift hold
+                            -28.7 ps at FF
+=========================== ===================================================
+
+At FF the top's core tree reads 434 ps for its 689 ps at SS, a ratio of
+0.63, while the PHYs' model tree gives 0.72, because much of the top's
+delay is in short balancing stages and the ECO made some of them RVT. The
+outputs therefore launch about 75 ps early against the PHYs at FF. The
+shift misses in flat timing come from the same cause on the scan trunk.
+Neither was attempted in this run.
