@@ -35,7 +35,7 @@ TOP_EARLY = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/bod_top/config.mk WORK_HOME=$(a
 
 STAGES = synth floorplan place cts grt route
 
-.PHONY: all chan top FORCE ci model signoff own-checks handoff switch-gate clean
+.PHONY: all chan top FORCE ci model signoff signoff-chan signoff-top signoff-own own-checks handoff switch-gate clean
 .PHONY: $(addprefix chan-,$(STAGES) eco finish abstract cells timing image units out)
 .PHONY: $(addprefix top-,$(STAGES) eco finish cells timing image units out)
 
@@ -210,44 +210,66 @@ $(TOP_RESULTS)/5_1_grt_repaired.odb: $(TOP_RESULTS)/5_1_grt_unrepaired.odb
 # buffers to slower thresholds until the top's core registers and the
 # partitions' reach 688 ps and the lane trees 410 ps; a driver over the
 # slew limit takes a faster one. Threshold swaps for hold at FF and for
-# setup and hold at SS follow. The input paths into the host interfaces that still miss hold
-# then take hold buffers at FF with a 6 ps margin, which also covers the
-# later reference of the port budgets in shift, and clock sinks far from
-# their leaf move to a nearer one. Every net is then routed again from its
+# setup and hold at SS follow. The paths that still miss hold at FF then
+# take hold buffers with a 6 ps margin: the input paths into the host
+# interfaces, which also covers the later reference of the port budgets in
+# shift, and every host and DFI output, held to the PHYs' clock edge at FF
+# (constraints/bod_top_eco_fast.sdc); clock sinks far from their leaf move
+# to a nearer one. Every net is then routed again from its
 # guides, since kept wires beside new ones left the router at about 500
 # violations. The three swap passes run once more on the new routes, the
 # first of them also bringing the partitions' lane registers in shift to
 # the top's registers on scan_clk. A last hold pass at FF reads the shift
 # constraints, whose port budgets count from scan_clk's mean. Each swap
-# pass leaves the cells of the passes before it as they are.
+# pass leaves the cells of the passes before it as they are. The hold
+# passes give the paths at the partitions' pins 6 ps more margin, which
+# flat timing reads there (constraints/bod_top_eco_margin.sdc). Each pass
+# is a target of its own, so a changed pass restarts from there.
 TOP_SWAPS = $(foreach pass,$(1),$(abspath $(TOP_RESULTS))/5_4_eco_$(pass)_swaps.txt)
 TOP_ECO_CLOCK = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="clock slew" ECO_CORE_TARGET=688 \
   ECO_LANE_TARGET=410 RUN_LOG_NAME_STEM=5_4_eco_$(2) ECO_INPUT=$(1).odb ECO_OUTPUT=5_4_eco_$(2).odb \
   ECO_SWAP_FIXED="$(call TOP_SWAPS,$(3))" run
-TOP_ECO_FAST = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold RUN_LOG_NAME_STEM=5_4_eco_$(2) \
-  ECO_INPUT=$(1).odb ECO_OUTPUT=5_4_eco_$(2).odb ECO_SWAP_FIXED="$(call TOP_SWAPS,$(3))" run
+TOP_ECO_FAST = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(TOP_ECO_FAST_SDC) \
+  RUN_LOG_NAME_STEM=5_4_eco_$(2) ECO_INPUT=$(1).odb ECO_OUTPUT=5_4_eco_$(2).odb \
+  ECO_SWAP_FIXED="$(call TOP_SWAPS,$(3))" run
 TOP_ECO_SLOW = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="setup hold" RUN_LOG_NAME_STEM=5_4_eco_$(2) \
   ECO_INPUT=$(1).odb ECO_OUTPUT=$(4).odb ECO_SWAP_FIXED="$(call TOP_SWAPS,$(3))" run
-TOP_ECO_SHIFT = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(CURDIR)/constraints/bod_top_shift.sdc \
+TOP_ECO_SHIFT = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(TOP_ECO_SHIFT_SDC) \
   RUN_LOG_NAME_STEM=5_4_eco_shift ECO_INPUT=5_4_eco_final.odb ECO_OUTPUT=5_4_eco.odb \
   ECO_SWAP_FIXED="$(call TOP_SWAPS,clock fast swap reclock refast final)" run
-TOP_ECO_ROUTE = $(ECO) ECO_CORNER=fast ECO_REPAIR=hold ECO_CLOCK_FAR=50 ECO_REROUTE_ALL=1 \
+# The routed pass's hold buffers are of the faster thresholds: the outputs'
+# hold delay at FF costs about twice as much at SS in the slowest one.
+TOP_ECO_ROUTE = $(ECO) ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(TOP_ECO_FAST_SDC) ECO_CLOCK_FAR=50 \
+  ECO_REROUTE_ALL=1 ECO_HOLD_CELLS="HB*_ASAP7_75t_L HB*_ASAP7_75t_SL" ECO_HOLD_BUFFER_PERCENT=20 \
   RUN_LOG_NAME_STEM=5_4_eco_route ECO_INPUT=5_4_eco_swap.odb ECO_OUTPUT=5_4_eco_route.odb run
-$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(CHAN_ABSTRACT)
+# The hold passes at FF read the flow's or the shift constraints with the
+# PHYs' output hold and a margin at the partitions' pins.
+TOP_ECO_FAST_SDC = $(CURDIR)/constraints/bod_top_eco_fast.sdc
+TOP_ECO_SHIFT_SDC = $(CURDIR)/constraints/bod_top_eco_shift.sdc
+TOP_ECO_MARGIN_SDC = $(CURDIR)/constraints/bod_top_eco_margin.sdc
+TOP_ECO = $(TOP_RESULTS)/5_4_eco
+$(TOP_ECO)_clock.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(CHAN_ABSTRACT)
 	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_CLOCK,5_3_fillcell,clock,) RUN_LOG_NAME_STEM=5_4_eco_clock_extract
 	$(TOP) ECO_HOLD_MARGIN=3 $(call TOP_ECO_CLOCK,5_3_fillcell,clock,)
+$(TOP_ECO)_fast.odb: $(TOP_ECO)_clock.odb $(TOP_ECO_FAST_SDC) $(TOP_ECO_MARGIN_SDC)
 	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_FAST,5_4_eco_clock,fast,clock) RUN_LOG_NAME_STEM=5_4_eco_fast_extract
 	$(TOP) ECO_HOLD_MARGIN=3 $(call TOP_ECO_FAST,5_4_eco_clock,fast,clock)
+$(TOP_ECO)_swap.odb: $(TOP_ECO)_fast.odb
 	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_SLOW,5_4_eco_fast,swap,clock fast,5_4_eco_swap) RUN_LOG_NAME_STEM=5_4_eco_swap_extract
 	$(TOP) ECO_HOLD_MARGIN=3 $(call TOP_ECO_SLOW,5_4_eco_fast,swap,clock fast,5_4_eco_swap)
+$(TOP_ECO)_route.odb: $(TOP_ECO)_swap.odb
 	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route_extract
 	$(TOP) NUM_CORES=$(TOP_ECO_CORES) ECO_HOLD_MARGIN=6 $(TOP_ECO_ROUTE)
+$(TOP_ECO)_reclock.odb: $(TOP_ECO)_route.odb
 	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_CLOCK,5_4_eco_route,reclock,clock) RUN_LOG_NAME_STEM=5_4_eco_reclock_extract
 	$(TOP) ECO_HOLD_MARGIN=3 ECO_SCAN_BALANCE=1 $(call TOP_ECO_CLOCK,5_4_eco_route,reclock,clock)
+$(TOP_ECO)_refast.odb: $(TOP_ECO)_reclock.odb
 	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_FAST,5_4_eco_reclock,refast,clock fast swap reclock) RUN_LOG_NAME_STEM=5_4_eco_refast_extract
 	$(TOP) ECO_HOLD_MARGIN=3 $(call TOP_ECO_FAST,5_4_eco_reclock,refast,clock fast swap reclock)
+$(TOP_ECO)_final.odb: $(TOP_ECO)_refast.odb
 	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_SLOW,5_4_eco_refast,final,clock fast swap reclock refast,5_4_eco_final) RUN_LOG_NAME_STEM=5_4_eco_final_extract
 	$(TOP) ECO_HOLD_MARGIN=3 $(call TOP_ECO_SLOW,5_4_eco_refast,final,clock fast swap reclock refast,5_4_eco_final)
+$(TOP_ECO).odb: $(TOP_ECO)_final.odb $(TOP_ECO_SHIFT_SDC)
 	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_SHIFT) RUN_LOG_NAME_STEM=5_4_eco_shift_extract
 	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_SHIFT)
 	cp $@ $(TOP_RESULTS)/5_route.odb
@@ -312,19 +334,31 @@ HANDOFF = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHAN_RUN=$(HANDOFF_CHAN_RUN) HANDOF
 handoff:
 	$(HANDOFF)
 
-# Sign-off of both levels, then the project's own checks. Both sign-off runs
+# Sign-off of both levels and the project's own checks. Both sign-off runs
 # report even where the first fails. Routing repeats exactly only at a fixed
 # thread count, so the counts are those of the released runs: ten for the
-# partition's routing and the top's routed ECO pass, five for the top.
+# partition's routing and the top's routed ECO pass, five for the top. The
+# partition's sign-off runs beside the top's ECO, and the own checks beside
+# the top's sign-off; each leaves a PASS file in build/signoff_status.
+SIGNOFF_STATUS = build/signoff_status
 signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) -j2 CHAN_CORES=10 TOP_CORES=5 chan-out $(TOP_RESULTS)/5_3_fillcell.odb
-	$(MAKE) TOP_ECO_CORES=10 top-out
+	$(MAKE) -j2 TOP_ECO_CORES=10 top-out signoff-chan
+	$(MAKE) -j2 signoff-top signoff-own
 	status=0; \
-	signoff run signoff/bod_chan.toml || status=1; \
-	signoff run signoff/bod_top.toml || status=1; \
-	scripts/own_checks.sh || status=1; \
+	for item in chan top own; do \
+	  if [ -f $(SIGNOFF_STATUS)/$$item.PASS ]; then echo "PASS $$item"; else echo "FAIL $$item"; status=1; fi; \
+	done; \
 	$(HANDOFF) || status=1; \
 	exit $$status
+signoff-chan:
+	(signoff run signoff/bod_chan.toml && touch $(SIGNOFF_STATUS)/chan.PASS) 2>&1 | tee $(SIGNOFF_STATUS)/chan.log
+signoff-top:
+	(signoff run signoff/bod_top.toml && touch $(SIGNOFF_STATUS)/top.PASS) 2>&1 | tee $(SIGNOFF_STATUS)/top.log
+signoff-own:
+	(scripts/own_checks.sh && touch $(SIGNOFF_STATUS)/own.PASS) 2>&1 | tee $(SIGNOFF_STATUS)/own.log
 
 own-checks:
 	scripts/own_checks.sh

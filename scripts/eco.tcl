@@ -151,7 +151,8 @@ proc eco_swap_setup {margin} {
     set progress 0
     foreach name $misses {
       set endpoint [get_pins -quiet $name]
-      if {![llength $endpoint]} {
+      set at_port [expr {![llength $endpoint]}]
+      if {$at_port} {
         set endpoint [get_ports $name]
       }
       set path [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
@@ -207,13 +208,17 @@ proc eco_swap_hold {margin} {
     set progress 0
     foreach name $misses {
       set endpoint [get_pins -quiet $name]
-      if {![llength $endpoint]} {
+      set at_port [expr {![llength $endpoint]}]
+      if {$at_port} {
         set endpoint [get_ports $name]
       }
       # The endpoint's driver first, then the launching register, whose
       # clock-to-output grows by about 6 ps at FF from LVT to RVT, then the
       # capturing register, whose hold time falls by about 4 ps
-      set driver [get_pins -quiet -of_objects [get_nets -of_objects $endpoint] -filter "direction == output"]
+      # A port's net carries the port's name.
+      set net [expr {$at_port ? [get_nets -quiet $name] : [get_nets -of_objects $endpoint]}]
+      if {![llength $net]} continue
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
       if {[llength $driver] != 1} continue
       set path [lindex [find_timing_paths -path_delay min -to $endpoint] 0]
       set candidates [list $driver]
@@ -224,7 +229,7 @@ proc eco_swap_hold {margin} {
           lappend candidates $launch
         }
       }
-      if {![get_property $endpoint is_port]} {
+      if {!$at_port} {
         set capture [get_cells -of_objects $endpoint]
         set outputs [get_pins -quiet -of_objects $capture -filter "direction == output"]
         if {[llength $outputs] == 1 && [get_property $capture is_hierarchical] == 0
@@ -338,7 +343,8 @@ if {[env_var_equals ECO_MOVES swap]} {
       set cells {}
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        if {[get_property $pin is_port]} continue
+        if {[get_property $pin direction] eq "output"} {
           lappend cells [get_property [get_cells -of_objects $pin] ref_name]
         }
       }
@@ -432,8 +438,12 @@ if {"setup" in $::env(ECO_REPAIR)} {
   repair_timing_helper -setup
 }
 if {"hold" in $::env(ECO_REPAIR)} {
-  unset_dont_use [get_lib_cells HB*]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
+  # ECO_HOLD_CELLS names the delay cells that hold repair may use, and
+  # ECO_HOLD_BUFFER_PERCENT caps the buffers it adds (percent of the cells).
+  set hold_cells [expr {[info exists ::env(ECO_HOLD_CELLS)] ? $::env(ECO_HOLD_CELLS) : "HB*"}]
+  set hold_percent [expr {[info exists ::env(ECO_HOLD_BUFFER_PERCENT)] ? $::env(ECO_HOLD_BUFFER_PERCENT) : 5}]
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $hold_percent -verbose
   set_dont_use [get_lib_cells HB*]
 
   # Hold misses that no buffer mends, since their setup share leaves no
@@ -537,7 +547,17 @@ if {!$route} {
   exit 0
 }
 
-global_route -end_incremental
+# With ECO_REROUTE_ALL=1 every net is routed again, so its global routes are
+# made again too, with the flow's congestion iterations: 2,300 hold buffers
+# beside the north edge's ports left the incremental global routing over
+# capacity there (run top_eco_r13e).
+if {[env_var_equals ECO_REROUTE_ALL 1]} {
+  global_route -end_incremental -allow_congestion
+  set grt_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-congestion_iterations 30 -verbose"}]
+  global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_CORNER)_congestion.rpt {*}$grt_args
+} else {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_CORNER)_congestion.rpt
+}
 
 # The detailed router keeps a net's wires and skips it in its first
 # iterations only if it has no guides: with guides, track assignment laid

@@ -27,32 +27,52 @@ check() {
     fi
 }
 
-# Clock trees, each level at each corner and mode
+# Three lanes side by side: the flat sessions, which take longest, the
+# clock trees and the port check, and the layout check, the simulations and
+# the proof.
+flat_lane() {
+    # Timing across the hierarchy
+    check flat_timing scripts/flat_timing.sh
+}
+clock_lane() {
+    # The ports against fixed insertion
+    check clock_port_check scripts/clock_port_check.sh
+    # Clock trees, each level at each corner and mode
+    for mode in func_f func_s shift; do
+        check clock_tree_chan_$mode env CLOCK_CHECK_SPEF=$chan/6_final.spef \
+            scripts/clock_tree_check.sh bod_chan $chan/6_final.odb constraints/bod_chan_$mode.sdc
+        check clock_tree_top_$mode env CLOCK_CHECK_SPEF=$top/6_final.spef \
+            scripts/clock_tree_check.sh --top bod_top $top/6_final.odb constraints/bod_top_$mode.sdc
+    done
+}
+layout_lane() {
+    # Simulations and proofs of the sources
+    check mux_select_proof scripts/mux_select_proof.sh
+    check xcheck scripts/xcheck_sim.sh
+    check switch scripts/switch_sim.sh
+    # Layout targets
+    check final_layout openroad -python -exit scripts/check_floorplan.py --final
+    # Scan chains of the routed netlists
+    check scan_shift_chan scripts/scan_shift_sim.sh $chan/6_final.odb
+    check scan_shift_top scripts/scan_shift_top.sh $top/6_final.odb $chan/6_final.odb
+    # Clock muxes of the routed netlists with SDF delays
+    check switch_gate scripts/switch_gate_sim.sh
+}
+flat_lane &
+clock_lane &
+layout_lane &
+wait
+
+expected="flat_timing clock_port_check mux_select_proof xcheck switch final_layout scan_shift_chan scan_shift_top switch_gate"
 for mode in func_f func_s shift; do
-    check clock_tree_chan_$mode env CLOCK_CHECK_SPEF=$chan/6_final.spef \
-        scripts/clock_tree_check.sh bod_chan $chan/6_final.odb constraints/bod_chan_$mode.sdc
-    check clock_tree_top_$mode env CLOCK_CHECK_SPEF=$top/6_final.spef \
-        scripts/clock_tree_check.sh --top bod_top $top/6_final.odb constraints/bod_top_$mode.sdc
+    expected="$expected clock_tree_chan_$mode clock_tree_top_$mode"
 done
-
-# Timing across the hierarchy, and the ports against fixed insertion
-check flat_timing scripts/flat_timing.sh
-check clock_port_check scripts/clock_port_check.sh
-
-# Layout targets
-check final_layout openroad -python -exit scripts/check_floorplan.py --final
-
-# Scan chains of the routed netlists
-check scan_shift_chan scripts/scan_shift_sim.sh $chan/6_final.odb
-check scan_shift_top scripts/scan_shift_top.sh $top/6_final.odb $chan/6_final.odb
-
-# Clock muxes of the routed netlists with SDF delays
-check switch_gate scripts/switch_gate_sim.sh
-
-# Simulations and proofs of the sources
-check xcheck scripts/xcheck_sim.sh
-check switch scripts/switch_sim.sh
-check mux_select_proof scripts/mux_select_proof.sh
+for name in $expected; do
+    if [ ! -f "$logs/$name.status" ]; then
+        echo "FAIL  $name did not report"
+        echo 1 > "$logs/$name.status"
+    fi
+done
 
 passed=$(grep -lx 0 "$logs"/*.status | wc -l)
 failed=$(grep -Lx 0 "$logs"/*.status | wc -l)

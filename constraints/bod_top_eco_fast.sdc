@@ -1,0 +1,26 @@
+# bod_top for the ECO's hold passes at FF: the flow's constraints, with
+# the output hold that the PHYs' registers need at FF and a hold margin at
+# the partitions' pins. Sign-off reads the mode constraints alone.
+
+source [file join [file dirname [info script]] bod_top_flow.sdc]
+
+# Output hold against the PHYs' registers
+# The mode constraints count each output's hold from our own mean clock
+# arrival. The PHYs' registers take their clocks 700 ps (core) and 420 ps
+# (lane) after the clock pins at SS, and at FF as late as a tree of our own
+# stages that gives those figures at SS: 502.1 ps and 300.7 ps (Aubisque-BOD
+# interface, Port timing). Our trees are faster at FF than that tree (the
+# core tree 434 ps for 689 ps at SS, run top_route_r13d), so each output is
+# also held, at FF, to the PHYs' clock edge with no budget of its own.
+# The PHYs' registers are virtual clocks of their own, so that these hold
+# budgets stand beside the mode's budgets instead of replacing them.
+set phy_core_insertion_ff 502.1
+set phy_lane_insertion_ff 300.7
+create_clock -name phy_core_ff -period 1000
+create_clock -name phy_lane_ff -period 1000
+set_clock_uncertainty -hold 8 [get_clocks {phy_core_ff phy_lane_ff}]
+set_output_delay -min [expr {-$phy_core_insertion_ff}] -clock phy_core_ff -add_delay $host_outputs
+set_output_delay -min [expr {-$phy_lane_insertion_ff}] -clock phy_lane_ff -add_delay \
+    [get_ports {dfi?_cmd* dfi?_wrdata*}]
+
+source [file join [file dirname [info script]] bod_top_eco_margin.sdc]
