@@ -210,8 +210,10 @@ $(TOP_RESULTS)/5_1_grt_repaired.odb: $(TOP_RESULTS)/5_1_grt_unrepaired.odb
 # buffers to slower thresholds until the top's core registers and the
 # partitions' reach 688 ps and the lane trees 410 ps; a driver over the
 # slew limit takes a faster one. Threshold swaps for hold at FF and for
-# setup and hold at SS follow. The paths that still miss hold at FF then
-# take hold buffers with a 6 ps margin: the input paths into the host
+# setup and hold at SS follow; from here on the passes at SS also hold
+# each output to the PHYs' clock edge at SS (constraints/bod_top_eco_slow.sdc).
+# The paths that still miss hold at FF then take hold buffers of the LVT
+# and SLVT libraries with a 6 ps margin: the input paths into the host
 # interfaces, which also covers the later reference of the port budgets in
 # shift, and every host and DFI output, held to the PHYs' clock edge at FF
 # (constraints/bod_top_eco_fast.sdc); clock sinks far from their leaf move
@@ -229,43 +231,45 @@ TOP_SWAPS = $(foreach pass,$(1),$(abspath $(TOP_RESULTS))/5_4_eco_$(pass)_swaps.
 TOP_ECO_CLOCK = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="clock slew" ECO_CORE_TARGET=688 \
   ECO_LANE_TARGET=410 RUN_LOG_NAME_STEM=5_4_eco_$(2) ECO_INPUT=$(1).odb ECO_OUTPUT=5_4_eco_$(2).odb \
   ECO_SWAP_FIXED="$(call TOP_SWAPS,$(3))" run
-TOP_ECO_FAST = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(TOP_ECO_FAST_SDC) \
+TOP_ECO_FAST = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold $(if $(4),ECO_SDC=$(4)) \
   RUN_LOG_NAME_STEM=5_4_eco_$(2) ECO_INPUT=$(1).odb ECO_OUTPUT=5_4_eco_$(2).odb \
   ECO_SWAP_FIXED="$(call TOP_SWAPS,$(3))" run
-TOP_ECO_SLOW = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="setup hold" RUN_LOG_NAME_STEM=5_4_eco_$(2) \
-  ECO_INPUT=$(1).odb ECO_OUTPUT=$(4).odb ECO_SWAP_FIXED="$(call TOP_SWAPS,$(3))" run
+TOP_ECO_SLOW = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="setup hold" ECO_SDC=$(TOP_ECO_SLOW_SDC) \
+  RUN_LOG_NAME_STEM=5_4_eco_$(2) ECO_INPUT=$(1).odb ECO_OUTPUT=$(4).odb ECO_SWAP_FIXED="$(call TOP_SWAPS,$(3))" run
 TOP_ECO_SHIFT = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(TOP_ECO_SHIFT_SDC) \
   RUN_LOG_NAME_STEM=5_4_eco_shift ECO_INPUT=5_4_eco_final.odb ECO_OUTPUT=5_4_eco.odb \
   ECO_SWAP_FIXED="$(call TOP_SWAPS,clock fast swap reclock refast final)" run
 # The routed pass's hold buffers are of the faster thresholds: the outputs'
 # hold delay at FF costs about twice as much at SS in the slowest one.
 TOP_ECO_ROUTE = $(ECO) ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(TOP_ECO_FAST_SDC) ECO_CLOCK_FAR=50 \
-  ECO_REROUTE_ALL=1 ECO_HOLD_CELLS="HB*_ASAP7_75t_L HB*_ASAP7_75t_SL" ECO_HOLD_BUFFER_PERCENT=20 \
+  ECO_REROUTE_ALL=1 ECO_HOLD_LIBRARIES="*INVBUF_LVT* *INVBUF_SLVT*" ECO_HOLD_BUFFER_PERCENT=20 \
   RUN_LOG_NAME_STEM=5_4_eco_route ECO_INPUT=5_4_eco_swap.odb ECO_OUTPUT=5_4_eco_route.odb run
-# The hold passes at FF read the flow's or the shift constraints with the
-# PHYs' output hold and a margin at the partitions' pins.
+# The passes after the first at FF read the flow's or the shift
+# constraints with the PHYs' output hold and a margin at the partitions'
+# pins, and those at SS the flow's with the PHYs' output setup.
 TOP_ECO_FAST_SDC = $(CURDIR)/constraints/bod_top_eco_fast.sdc
+TOP_ECO_SLOW_SDC = $(CURDIR)/constraints/bod_top_eco_slow.sdc
 TOP_ECO_SHIFT_SDC = $(CURDIR)/constraints/bod_top_eco_shift.sdc
 TOP_ECO_MARGIN_SDC = $(CURDIR)/constraints/bod_top_eco_margin.sdc
 TOP_ECO = $(TOP_RESULTS)/5_4_eco
 $(TOP_ECO)_clock.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(CHAN_ABSTRACT)
 	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_CLOCK,5_3_fillcell,clock,) RUN_LOG_NAME_STEM=5_4_eco_clock_extract
 	$(TOP) ECO_HOLD_MARGIN=3 $(call TOP_ECO_CLOCK,5_3_fillcell,clock,)
-$(TOP_ECO)_fast.odb: $(TOP_ECO)_clock.odb $(TOP_ECO_FAST_SDC) $(TOP_ECO_MARGIN_SDC)
+$(TOP_ECO)_fast.odb: $(TOP_ECO)_clock.odb
 	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_FAST,5_4_eco_clock,fast,clock) RUN_LOG_NAME_STEM=5_4_eco_fast_extract
 	$(TOP) ECO_HOLD_MARGIN=3 $(call TOP_ECO_FAST,5_4_eco_clock,fast,clock)
-$(TOP_ECO)_swap.odb: $(TOP_ECO)_fast.odb
+$(TOP_ECO)_swap.odb: $(TOP_ECO)_fast.odb $(TOP_ECO_SLOW_SDC)
 	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_SLOW,5_4_eco_fast,swap,clock fast,5_4_eco_swap) RUN_LOG_NAME_STEM=5_4_eco_swap_extract
 	$(TOP) ECO_HOLD_MARGIN=3 $(call TOP_ECO_SLOW,5_4_eco_fast,swap,clock fast,5_4_eco_swap)
-$(TOP_ECO)_route.odb: $(TOP_ECO)_swap.odb
+$(TOP_ECO)_route.odb: $(TOP_ECO)_swap.odb $(TOP_ECO_FAST_SDC) $(TOP_ECO_MARGIN_SDC)
 	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route_extract
 	$(TOP) NUM_CORES=$(TOP_ECO_CORES) ECO_HOLD_MARGIN=6 $(TOP_ECO_ROUTE)
 $(TOP_ECO)_reclock.odb: $(TOP_ECO)_route.odb
 	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_CLOCK,5_4_eco_route,reclock,clock) RUN_LOG_NAME_STEM=5_4_eco_reclock_extract
 	$(TOP) ECO_HOLD_MARGIN=3 ECO_SCAN_BALANCE=1 $(call TOP_ECO_CLOCK,5_4_eco_route,reclock,clock)
 $(TOP_ECO)_refast.odb: $(TOP_ECO)_reclock.odb
-	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_FAST,5_4_eco_reclock,refast,clock fast swap reclock) RUN_LOG_NAME_STEM=5_4_eco_refast_extract
-	$(TOP) ECO_HOLD_MARGIN=3 $(call TOP_ECO_FAST,5_4_eco_reclock,refast,clock fast swap reclock)
+	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_FAST,5_4_eco_reclock,refast,clock fast swap reclock,$(TOP_ECO_FAST_SDC)) RUN_LOG_NAME_STEM=5_4_eco_refast_extract
+	$(TOP) ECO_HOLD_MARGIN=3 $(call TOP_ECO_FAST,5_4_eco_reclock,refast,clock fast swap reclock,$(TOP_ECO_FAST_SDC))
 $(TOP_ECO)_final.odb: $(TOP_ECO)_refast.odb
 	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_SLOW,5_4_eco_refast,final,clock fast swap reclock refast,5_4_eco_final) RUN_LOG_NAME_STEM=5_4_eco_final_extract
 	$(TOP) ECO_HOLD_MARGIN=3 $(call TOP_ECO_SLOW,5_4_eco_refast,final,clock fast swap reclock refast,5_4_eco_final)

@@ -18,7 +18,10 @@ set phy_core_insertion_ff 502.1
 set phy_lane_insertion_ff 300.7
 create_clock -name phy_core_ff -period 1000
 create_clock -name phy_lane_ff -period 1000
-set_clock_uncertainty -hold 8 [get_clocks {phy_core_ff phy_lane_ff}]
+# The 8 ps of the mode constraints, and 10 ps for the later passes, whose
+# threshold swaps for the clock and for setup at SS took up to 10 ps of
+# the outputs' hold at FF (run top_eco_r13e)
+set_clock_uncertainty -hold 18 [get_clocks {phy_core_ff phy_lane_ff}]
 set_output_delay -min [expr {-$phy_core_insertion_ff}] -clock phy_core_ff -add_delay $host_outputs
 set_output_delay -min [expr {-$phy_lane_insertion_ff}] -clock phy_lane_ff -add_delay \
     [get_ports {dfi?_cmd* dfi?_wrdata*}]

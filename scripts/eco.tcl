@@ -438,12 +438,22 @@ if {"setup" in $::env(ECO_REPAIR)} {
   repair_timing_helper -setup
 }
 if {"hold" in $::env(ECO_REPAIR)} {
-  # ECO_HOLD_CELLS names the delay cells that hold repair may use, and
-  # ECO_HOLD_BUFFER_PERCENT caps the buffers it adds (percent of the cells).
-  set hold_cells [expr {[info exists ::env(ECO_HOLD_CELLS)] ? $::env(ECO_HOLD_CELLS) : "HB*"}]
+  # ECO_HOLD_LIBRARIES names the libraries whose cells hold repair may use
+  # (dont-use alone did not keep it from RVT delay cells, run top_eco_r13e),
+  # and ECO_HOLD_BUFFER_PERCENT caps the buffers it adds (percent of the
+  # cells).
   set hold_percent [expr {[info exists ::env(ECO_HOLD_BUFFER_PERCENT)] ? $::env(ECO_HOLD_BUFFER_PERCENT) : 5}]
-  unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $hold_percent -verbose
+  set hold_args {}
+  if {[info exists ::env(ECO_HOLD_LIBRARIES)]} {
+    set hold_libraries [get_libs -quiet $::env(ECO_HOLD_LIBRARIES)]
+    if {![llength $hold_libraries]} {
+      error "ECO_HOLD_LIBRARIES: no library matches $::env(ECO_HOLD_LIBRARIES)"
+    }
+    puts "ECO hold repair libraries: [llength $hold_libraries] matching $::env(ECO_HOLD_LIBRARIES)"
+    lappend hold_args -libraries $hold_libraries
+  }
+  unset_dont_use [get_lib_cells HB*]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $hold_percent {*}$hold_args -verbose
   set_dont_use [get_lib_cells HB*]
 
   # Hold misses that no buffer mends, since their setup share leaves no
