@@ -924,6 +924,21 @@ lane registers in shift to the top's registers on ``scan_clk``, by slower
 thresholds on the scan trunk, which only shift uses. A last hold pass at
 FF reads the shift constraints.
 
+Our trees are faster at FF, against their SS delay, than the tree that
+the PHYs' FF insertion is derived from (``doc/interface.rst``): the top's
+core tree gives 434 ps at FF for 689 ps at SS. So from the routed pass on,
+the FF passes also hold every host and DFI output to the PHYs' clock edge
+at FF (502.1 and 300.7 ps, with 10 ps of margin), and the SS passes hold
+every output to the PHYs' edge at SS (700 and 420 ps), each through a
+virtual clock beside the mode's budgets (``constraints/bod_top_eco_fast.sdc``
+and ``bod_top_eco_slow.sdc``). The FF passes also give the paths at the
+partitions' pins 6 ps more hold margin, since flat timing reads them 3 to
+6 ps worse than the partitions' views (``bod_top_eco_margin.sdc``). In
+run 13f this met output hold at FF at every port, but the routed pass's
+3,306 delay cells were RVT, whose delay at SS is two to three times that
+at FF, and the outputs missed setup at the PHYs' SS edge in F by 41.7 ps
+(host) and 20.5 ps (DFI) (``runs/top_r13e_eco.rst``).
+
 RTL freeze
 ----------
 

@@ -131,7 +131,7 @@ port check at FF                Output hold -74.2 ps (F) and -75.6 ps (S) at the
                                 502 ps for 700 ps, because much of its delay is in short
                                 balancing stages. The outputs need about 75 ps (host) and 40
                                 ps (DFI) of hold delay at FF, or a tree with more of its delay
-                                in wire.
+                                in wire. Runs 13e and 13f: see After release 1.0.
 flat timing                     Setup -5.7 ps in F at SS at the host_b write data inputs (47
                                 endpoints), whose budget counts from the mean over both
                                 levels. Hold -3.2 ps at FF on 29 paths between the partitions'
@@ -140,9 +140,38 @@ flat timing                     Setup -5.7 ps in F at SS at the host_b write dat
                                 -28.7 ps at FF in shift at the host write data inputs (397
                                 endpoints), because the scan clock to the partitions was
                                 balanced at SS with RVT swaps, which are relatively faster at
-                                FF.
+                                FF. Runs 13e and 13f met every register path; see After
+                                release 1.0.
 ``make signoff`` from a clean   Not run whole. The released levels were built stage by stage
 checkout                        with the committed scripts.
 SRAM timing and power           The register file has a typical view only, so every figure that
                                 rests on it is an estimate.
 =============================== ================================================================
+
+After release 1.0
+-----------------
+
+Two ECO runs of the top followed on run 13d's ECO inputs, with the same
+partition (``runs/top_r13e_eco.rst``). Neither replaces run 13d.
+
+======== =========================================== ==========================================
+run      what changed                                result
+======== =========================================== ==========================================
+13e      every host and DFI output held to the       port check: FF output hold -3.8 ps (host),
+         PHYs' FF edge in the ECO's hold passes,     -8.1 ps (DFI); F SS output setup -39.2 ps
+         6 ps more hold margin at the partitions'    and -15.7 ps; flat: every register path
+         pins                                        met; sign-off slack and electrical passed
+                                                     (``--only``, not a sign-off)
+13f      outputs also due at the PHYs' SS edge in    ``SIGNOFF FAIL``, recorded at ``cae2561``:
+         the passes at SS, 10 ps more FF margin,     shift hold -0.72 ps at one host input;
+         hold cells asked from LVT and SLVT          port check: FF output hold met, F SS
+                                                     output setup -41.7 ps (host), -20.5 ps
+                                                     (DFI); flat: every register path met, host
+                                                     inputs -4.0 ps (F, SS), -29.5 ps (shift, FF)
+======== =========================================== ==========================================
+
+The delay cells of both runs came out RVT (``HB4xp67_ASAP7_75t_R``),
+although run 13f gave the repair only the LVT and SLVT libraries; their
+delay at SS is two to three times that at FF, which is what leaves the
+outputs short at the PHYs' SS edge. The record of run 13f wrote its
+figures to ``runs/signoff.csv``; the file keeps those of run 13d.

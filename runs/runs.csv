@@ -51,3 +51,4 @@ top_route_r13,bod_top,finish,0.9,-,-12.1,0,0,4295,27321,SIGNOFF OPEN (whole run 
 top_eco_r13c,bod_top,eco,0.2,-,-7.8,-,-,-,27321,run 13b's routed top with threshold swaps alone: clock pass at SS (core 619.2/648.0 to 688.7/690.2 ps; lanes to 402-403 ps and slices 412-415 ps; one slew driver to SLVT: 356.1 to 311.4 ps) then 302 hold swaps at FF (launching and capturing registers too) and 64 setup swaps at SS; sign-off timing (--only): hold at FF -7.8 ps in shift on 73 host input paths and -4.1 ps in F; clock slew 67.0 ps at TT on 3 pins (open); electrical met
 top_route_r13d,bod_top,finish,0.16,0,0.10,0,0,4325.4,27618,SIGNOFF PASS (whole run recorded at 12727b4; 29 passed) and PASS under --release (30 passed); routed hold pass at FF on top_eco_r13c (297 hold buffers; 7 far clock sinks moved; every net routed again from its guides in 65 min on 10 threads: 7988/703/285/0) then the swap passes again (scan clock balanced in shift: partitions' lane registers 582 to 732-762 ps against 762.5 ps) and a hold pass on the shift constraints (19 swaps); core 689.1 ps mean with 69.5 ps skew; slices 411.3-414.2 ps; worst clock slew 51.3 ps at TT
 top_eco_r13e,bod_top,finish,0.18,-,0.85,0,0,-,29685,not a sign-off: slack and electrical only (--only) pass; run 13d's ECO inputs with every host and DFI output held to the PHYs' FF edge (virtual clocks at 502.1/300.7 ps) and 6 ps more hold margin at the partitions' pins: 3441 hold swaps at FF then 2067 hold buffers (RVT despite dont-use) with every net routed again (8104/817/245/2/0 in 64 min on 10 threads); port check FF output hold -3.8 ps host and -8.1 ps DFI (from -74.2/-41.8) but SS output setup -39.2 ps host and -15.7 ps DFI against the PHYs' 700/420 ps; flat: every register path met in every mode, F SS setup -4.1 ps (38 host_b input endpoints), shift FF hold -28.4 ps (381 host input endpoints)
+top_route_r13f,bod_top,finish,0.06,-,-0.72,0,0,4662.4,30920,SIGNOFF FAIL (whole run recorded at cae2561; 28 passed): hold in shift at FF -0.72 ps at one host input (host_a_wr_data[148]); ECO of commit 2a27f24 from run 13d's ECO inputs: outputs also due at the PHYs' SS edge in the passes at SS, held to their FF edge with 10 ps more margin; 3306 hold buffers (RVT despite -libraries) with every net routed again (7887/758/302/3/0 in 76 min on 10 threads); port check FF output hold met (host 13.2 ps, DFI 8.4 ps), F SS output setup -41.7 ps host and -20.5 ps DFI; flat: every register path met, host input ports F SS -4.0 ps and shift FF -29.5 ps

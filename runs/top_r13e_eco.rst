@@ -103,7 +103,71 @@ From the causes found in run 13e:
   so that the outputs take delay cells of the faster thresholds instead
   of RVT swaps; its output is run 13d's own.
 
-Results follow below once the run has been judged.
+========================= ============================ ===========================
+pass                      before                       after
+========================= ============================ ===========================
+fast (FF)                 run 13d's own output         297 swaps
+swap, setup swaps (SS)    setup -100.7 ps              setup 0.2 ps, 64 swaps
+route, hold buffers (FF)  hold -85.0 ps                hold 6.0 ps (3,306 buffers,
+                                                       every net routed again)
+reclock (SS)              setup -53.3 ps               94 scan balance swaps,
+                                                       18 slew swaps
+refast (FF)               hold -8.8 ps                 hold 3.0 ps, 36 swaps
+final (SS)                setup -93.0 ps               setup -41.8 ps, 152 swaps
+shift (FF)                hold -0.7 ps                 hold -0.7 ps, 16 swaps
+========================= ============================ ===========================
+
+The figures before and after each pass are read on that pass's own
+constraints: from the routed pass on, the FF passes hold the outputs to
+the PHYs' edge with 10 ps more than the port check asks, and the SS passes
+hold them to the PHYs' SS edge. Detailed routing: 7887/758/302/3/0
+violations, the routed pass 76 minutes on ten threads.
+
+The delay cells came out RVT again (6,407 ``HB4xp67_ASAP7_75t_R`` against
+3,101 in run 13d, and 33 LVT): ``repair_timing -hold`` took its delay cell
+from the RVT library though ``-libraries`` named only the LVT and SLVT
+ones. The last pass at SS then took 152 setup swaps and left the host
+outputs 41.8 ps short of the PHYs' SS edge; why it did not take the RVT
+delay cells on those paths to LVT was not found in this session.
+
+Port check on run 13f with the partition of run 13:
+
+================ ============ ============ ============ ============
+outputs          F, SS setup  F, FF hold   S, SS setup  S, FF hold
+================ ============ ============ ============ ============
+host             -41.7 ps     14.8 ps      78.0 ps      13.2 ps
+DFI 0 to 3       -20.5 ps     8.8 ps       71.1 ps      8.4 ps
+================ ============ ============ ============ ============
+
+Sign-off, whole and recorded (``signoff run --record`` at commit
+``cae2561``, ``runs/top_route_r13f_signoff.txt``): ``SIGNOFF FAIL``, 28
+checks passed, slack failed on one endpoint: hold in shift at FF -0.72 ps
+from ``host_a_wr_data[148]`` into ``u_host_a.wr_data_in[148]``, which the
+last pass left at -0.7 ps, since every cell on the path was RVT already.
+Setup 0.06 ps, electrical, clocks, DRC and LVS passed. The record wrote
+run 13f's figures to ``runs/signoff.csv``; that file keeps those of the
+signed-off run 13d, from which the release was made. Run 13f needs one
+hold buffer on that input, which takes a routed pass.
+
+Own checks on run 13f with the partition of run 13 (``scripts/own_checks.sh``
+in its three lanes): the clock trees of both levels in F, S and shift, the
+final layout (30,920 cells, SLVT 6.2%), the scan shift of both levels,
+the four-state reset, the switching simulation and the switching at gate
+level passed; the port check and flat timing failed as below; the proof
+of the core mux's select rules ran out of its 30 minutes in one task
+beside the other lanes and the sign-off run, and passed when run alone
+afterwards (see below). The script's summary line was lost because the
+script was edited while it ran. Flat timing: every register-to-register
+path met in every mode and corner (F at SS setup 0.3 ps, FF hold 2.0 ps,
+shift FF hold 2.0 ps); the misses are at the host write data inputs, F at
+SS setup -4.0 ps (39 endpoints) and shift at FF hold -29.5 ps (382
+endpoints). Core tree over both levels 694.4 ps mean with 70.1 ps of skew
+at SS in F.
+
+Output hold at FF against the PHYs now holds at every host and DFI
+output in F and S. What is left is output setup at SS in F, against the
+PHYs' 700 and 420 ps, which the RVT delay cells cost. The inputs are as in
+run 13d (host setup 42.4 ps at SS in F, hold at least 60 ps).
 
 The host write data inputs
 --------------------------

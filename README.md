@@ -17,7 +17,11 @@ whole recorded `signoff run`, and both passed the release bars
 yet, because two of the project's own checks still miss on the same
 databases (the port check at FF and flat timing) and `make signoff` has
 not been run whole from a clean checkout. Both stay open with their
-figures (see below and `doc/release.rst`).
+figures (see below and `doc/release.rst`). Two later ECO runs of the top,
+13e and 13f (`runs/top_r13e_eco.rst`), met output hold at FF against the
+PHYs and every register path across the hierarchy, but 13f missed
+sign-off by 0.72 ps of shift hold at one host input and the outputs'
+setup at the PHYs' SS edge, so the release stays on run 13d.
 
 ![bod_top routed, run top_route_r13d, cells coloured by unit](runs/top_route_r13d_units.png)
 
@@ -97,20 +101,31 @@ Closed:
 
 Open, each with its row in `signoff/pending`:
 
-- Port check at FF: output hold -74.2 ps at the host outputs and about
-  -40 ps at the DFI outputs against the PHYs' derived FF insertion (502.1
-  and 300.7 ps). The top's core tree gives 434 ps at FF for 689 ps at SS,
-  a ratio of 0.63, because much of its delay sits in short balancing
-  stages, where the model tree of buffers and wire gives 0.72. The outputs
-  need that difference as hold delay at FF, or the tree more of its delay
-  in wire. Not attempted yet. At SS the ports meet the fixed 700 and 420
-  ps in F and S.
-- Flat timing across both levels. In F at SS, setup is -5.7 ps at the
-  host_b write data inputs, whose budget counts from the mean over both
-  levels. At FF, hold is -3.2 ps on 29 paths between the partitions' pins
-  and the top's registers. In shift at FF, hold is -28.7 ps at the host
-  write data inputs, because the scan clock to the partitions was balanced
-  at SS with RVT swaps, which are relatively faster at FF.
+- Port check. On run 13d: output hold at FF -74.2 ps at the host outputs
+  and about -40 ps at the DFI outputs against the PHYs' derived FF
+  insertion (502.1 and 300.7 ps); met at SS. The top's core tree gives
+  434 ps at FF for 689 ps at SS, a ratio of 0.63, where the model tree of
+  buffers and wire gives 0.72, so every output needs hold delay at FF.
+  Runs 13e and 13f put it in by ECO, each output held to a virtual PHY
+  clock: run 13f meets output hold at FF at every port (host 13.2 ps, DFI
+  8.4 ps), but its 3,306 delay cells came out RVT, though the repair was
+  given only the LVT and SLVT libraries, and cost two to three times their
+  FF delay at SS, so in F the outputs miss setup at the PHYs' SS edge by
+  41.7 ps (host) and 20.5 ps (DFI). Next: delay cells of the faster
+  thresholds at light loads, or a core tree whose delay sits in wire.
+- Flat timing across both levels. On run 13d: in F at SS, setup -5.7 ps at
+  the host_b write data inputs, whose budget counts from the mean over both
+  levels; at FF, hold -3.2 ps on 29 paths between the partitions' pins and
+  the top's registers; in shift at FF, hold -28.7 ps at the host write data
+  inputs. Runs 13e and 13f give the paths at the partitions' pins 6 ps more
+  hold margin in the ECO: every register-to-register path across the
+  hierarchy then meets in every mode and corner, and only the host write
+  data inputs miss (13f: -4.0 ps at SS in F, -29.5 ps at FF in shift). In
+  shift their budget counts from a partition lane register 88 ps before
+  the top's input registers at FF, because the scan trunk to the
+  partitions' lane trees is RVT (FF/SS about 0.55) and the core tree about
+  0.65. Both limits together need more delay at FF for less at SS on those
+  paths than their RVT delay cells give; threshold swaps cannot do it.
 - `make signoff` has not been run whole from a clean checkout. The levels
   of this release were built stage by stage with the committed scripts
   over several sessions (stage times below).
@@ -133,8 +148,8 @@ The closure work went class by class, at the causes, in runs 11 to 13d
 | hold repair at the top | the tree step repairs setup alone, and hold is repaired on the global routes one corner a session, where each DFI slice's generated clock takes its own corner's latency | 2,841 hold buffers on the global routes (5,452 at run 12's tree step) and 297 in the ECO; the routed top's 27,618 cells against 19,434 synthesized |
 | partition slack | repair on the global routes with the constraints read there; the lane inputs take 170 ps of the cycle and 75 ps of held delay from the top; the ECO swaps thresholds alone | signed off: setup 0.8 ps, hold 2.0 ps (run 13) |
 | top slack | clock balance and hold by threshold swaps on the routed top (launching and capturing registers too), then 297 hold buffers at FF with every net routed again, the swap passes again, and a hold pass on the shift constraints | signed off: setup 0.16 ps, hold 0.10 ps (run 13d) |
-| flat timing in every mode | each partition's own exceptions carried per mode, registers behind clock gates held open timed; the partitions' scan clock balanced in shift to the top's registers | open: F setup -5.7 ps, FF hold -3.2 ps, shift FF hold -28.7 ps (run 13d) |
-| port check at FF | the PHYs' clocks at FF take the FF insertion of a library tree that gives 700 and 420 ps at SS (502.1 and 300.7 ps, `doc/interface.rst`) | open: FF output hold -74.2 ps (host), about -40 ps (DFI) |
+| flat timing in every mode | each partition's own exceptions carried per mode, registers behind clock gates held open timed; the partitions' scan clock balanced in shift to the top's registers; in runs 13e and 13f 6 ps more hold margin at the partitions' pins in the ECO | open: F setup -5.7 ps, FF hold -3.2 ps, shift FF hold -28.7 ps (run 13d); every register path met, host input ports -4.0 ps (F, SS) and -29.5 ps (shift, FF) (run 13f) |
+| port check at FF | the PHYs' clocks at FF take the FF insertion of a library tree that gives 700 and 420 ps at SS (502.1 and 300.7 ps, `doc/interface.rst`); in runs 13e and 13f every output held to the PHYs' FF edge and, in 13f, due at their SS edge in the ECO | open: FF output hold -74.2 ps (host), about -40 ps (DFI) (run 13d); FF hold met, F SS output setup -41.7 ps (host) and -20.5 ps (DFI) (run 13f) |
 | run time | the top is placed, clocked and globally routed on the partition's global-route views while the partition routes; ECO by threshold swaps, and one routed pass that routes every net from its guides | partition run 13 at ten threads: detailed routing 2 h 44 min, ECO 5 min, finish 5 min, sign-off 29 min; top at five threads: global placement 17 min, tree step 26 min, global route 12 min and its repair passes 7 min, detailed routing 1 h 19 min; its ECO at six to ten threads about 1 h 30 min (swap passes 15 min, the routed pass 74 min), finish 8 min, sign-off 70 min on eight cores |
 
 ## RTL freeze
@@ -167,7 +182,7 @@ The test command, which CI runs, is `make ci`.
 | `make chan-timing TIMING_STAGE=5_1_grt MODE=func_s` | timing of a saved stage of a level in one mode |
 | `make chan-image IMAGE_STAGE=6_final` | layout picture of a saved stage |
 | `make chan-eco`, `make top-eco` | timing ECO on the routed database, one corner a pass, ahead of the finish stage |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, the own checks, then the hand-off |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the partition's beside the top's ECO) and the own checks beside the top's sign-off, then the hand-off; `build/signoff_status` holds a PASS file for each that passed |
 | `make handoff` | from each level's database as sign-off judged it, `build/handoff/` with both GDS, the partition's LEF and its SS, TT and FF Liberty as the top was signed off on, the netlists with and without power pins, sign-off's SPEF of each corner, each mode's SDC, and `manifest.tsv` (file, level, view, corner or mode, run, verdict, commit, origin, source, checksum); it fails on any missing input or one that differs from what sign-off read |
 | `make own-checks` | the own checks below, on the routed databases in `build/` |
 | `make model` | the Murphi models of the message protocol and the accumulator pipeline |
@@ -179,7 +194,8 @@ folder under `/var/cache`.
 
 These checks measure what `signoff run` does not. Each has been seen to
 fail on a bad input, as the last column says. They stand beside the
-sign-off and are not part of it.
+sign-off and are not part of it. `scripts/own_checks.sh` runs them in
+three lanes side by side, and the proof alone after them.
 
 | check | script | what it measures | fails on |
 |---|---|---|---|
