@@ -28,8 +28,8 @@ check() {
 }
 
 # Three lanes side by side: the flat sessions, which take longest, the
-# clock trees and the port check, and the layout check, the simulations and
-# the proof.
+# clock trees and the port check, and the layout check and the
+# simulations. The proof follows alone.
 flat_lane() {
     # Timing across the hierarchy
     check flat_timing scripts/flat_timing.sh
@@ -46,8 +46,7 @@ clock_lane() {
     done
 }
 layout_lane() {
-    # Simulations and proofs of the sources
-    check mux_select_proof scripts/mux_select_proof.sh
+    # Simulations of the sources
     check xcheck scripts/xcheck_sim.sh
     check switch scripts/switch_sim.sh
     # Layout targets
@@ -62,6 +61,10 @@ flat_lane &
 clock_lane &
 layout_lane &
 wait
+
+# The proof of the sources runs alone: beside the lanes, one of its tasks
+# ran out of its 30 minutes.
+check mux_select_proof scripts/mux_select_proof.sh
 
 expected="flat_timing clock_port_check mux_select_proof xcheck switch final_layout scan_shift_chan scan_shift_top switch_gate"
 for mode in func_f func_s shift; do
