@@ -131,7 +131,7 @@ Open, each with its row in `signoff/pending`:
   over several sessions (stage times below).
 
 A fresh clone passed CI (`.ci/run`, empty `HOME`, 14 checks) at commit
-`2c5a980` with four cores, as it had at `4f62d2b`, `a40bf58`, `3576de6`,
+`58f642c` with four cores, as it had at `2c5a980`, `4f62d2b`, `a40bf58`, `3576de6`,
 `a5ec4cf` (with one core), `5354b25`, `7096c2a` and `daebc0c`.
 
 The closure work went class by class, at the causes, in runs 11 to 13d
