@@ -143,7 +143,9 @@ flat timing                     Setup -5.7 ps in F at SS at the host_b write dat
                                 FF. Runs 13e and 13f met every register path; see After
                                 release 1.0.
 ``make signoff`` from a clean   Not run whole. The released levels were built stage by stage
-checkout                        with the committed scripts.
+checkout                        with the committed scripts. The top's ECO as committed after
+                                the release is that of run 13f; run 13d comes from the ECO of
+                                commit ``e65e55d``.
 SRAM timing and power           The register file has a typical view only, so every figure that
                                 rests on it is an estimate.
 =============================== ================================================================

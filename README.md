@@ -128,7 +128,9 @@ Open, each with its row in `signoff/pending`:
   paths than their RVT delay cells give; threshold swaps cannot do it.
 - `make signoff` has not been run whole from a clean checkout. The levels
   of this release were built stage by stage with the committed scripts
-  over several sessions (stage times below).
+  over several sessions (stage times below). The top's ECO as committed
+  now is that of run 13f, which misses sign-off by 0.72 ps; the released
+  run 13d comes from the ECO of commit `e65e55d`.
 
 A fresh clone passed CI (`.ci/run`, empty `HOME`, 14 checks) at commit
 `58f642c` with four cores, as it had at `2c5a980`, `4f62d2b`, `a40bf58`, `3576de6`,
