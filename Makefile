@@ -17,7 +17,10 @@ EARLY_VIEWS_SOURCE ?= 5_1_grt
 CHAN_RESULTS = $(BUILD_DIR)/bod_chan/results/asap7/bod_chan/base
 TOP_RESULTS = $(BUILD_DIR)/bod_top/results/asap7/bod_top/base
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+# The flow's own make runs serially: under make -j2 its floorplan step
+# asks for 2_1_floorplan.sdc before the step that writes it, and stops
+# there on a clean checkout.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 CHAN = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/bod_chan/config.mk WORK_HOME=$(abspath $(BUILD_DIR)/bod_chan)
 # CHAN_VIEWS can point the top at views saved elsewhere.
 CHAN_VIEWS ?= $(abspath $(CHAN_RESULTS))
