@@ -243,9 +243,13 @@ TOP_ECO_SHIFT = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(
   RUN_LOG_NAME_STEM=5_4_eco_shift ECO_INPUT=5_4_eco_final.odb ECO_OUTPUT=5_4_eco.odb \
   ECO_SWAP_FIXED="$(call TOP_SWAPS,clock fast swap reclock refast final)" run
 # The routed pass's hold buffers are of the faster thresholds: the outputs'
-# hold delay at FF costs about twice as much at SS in the slowest one.
+# hold delay at FF costs about twice as much at SS in the slowest one. On
+# the port paths (host inputs, every output) its delay cells are swapped to
+# SLVT after each of four repair rounds, and no delay cell drives a port
+# (scripts/eco.tcl).
 TOP_ECO_ROUTE = $(ECO) ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(TOP_ECO_FAST_SDC) ECO_CLOCK_FAR=50 \
   ECO_REROUTE_ALL=1 ECO_HOLD_LIBRARIES="*INVBUF_LVT* *INVBUF_SLVT*" ECO_HOLD_BUFFER_PERCENT=20 \
+  ECO_PORT_HOLD_VT=SL ECO_PORT_HOLD_ROUNDS=4 ECO_PORT_BUFFER=BUFx4_ASAP7_75t_SL \
   RUN_LOG_NAME_STEM=5_4_eco_route ECO_INPUT=5_4_eco_swap.odb ECO_OUTPUT=5_4_eco_route.odb run
 # The passes after the first at FF read the flow's or the shift
 # constraints with the PHYs' output hold and a margin at the partitions'

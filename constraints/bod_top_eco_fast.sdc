@@ -26,4 +26,16 @@ set_output_delay -min [expr {-$phy_core_insertion_ff}] -clock phy_core_ff -add_d
 set_output_delay -min [expr {-$phy_lane_insertion_ff}] -clock phy_lane_ff -add_delay \
     [get_ports {dfi?_cmd* dfi?_wrdata*}]
 
+# Input hold of the host interfaces in shift
+# In shift the port budgets count from scan_clk's mean arrival, and shift
+# reads hold at the host inputs about 7 ps worse than the flow's
+# constraints do: with the 6 ps margin of the routed pass, one host input
+# missed hold in shift at FF by 0.72 ps at sign-off (run top_route_r13f).
+# The ECO's passes at FF hold the host inputs 10 ps longer. The 40 ps that
+# flat timing would need there (it reads those inputs 29.5 ps worse than
+# the top alone, since it takes scan_clk's mean over the partitions'
+# registers too) broke setup at SS in mode F at 50 of them, by up to
+# 43.8 ps (run top_route_r13g).
+set_input_delay -min -10 {*}$core_clock $host_inputs
+
 source [file join [file dirname [info script]] bod_top_eco_margin.sdc]

@@ -43,12 +43,13 @@ top_cts_r12a,bod_top,cts,-,-,-,-,-,-,-,one split of clkbuf_leaf_86 (sinks over 1
 top_grt_r12c,bod_top,grt,-27.1,-117.9,-,0,-,-,-,scan_clk pins on a repeated trunk: 47.0 ps of slew (966.8 in r11d); splits repeated; flow repair left out; core registers 696.3 ps mean with 126.2 ps skew (leaf 86 input 189.3 ps); partitions 703.8 ps after the rebalance; 5452 hold buffers at the tree step
 top_grt_r12d,bod_top,grt,-,-,-,0,-,-,-,from synthesis on 4 threads; leaf inputs over 75 ps repeated (4) and no split; 5370 hold buffers at the tree step; on the global routes core registers 689.4 ps mean with 73.9 ps skew at SS and partitions 697.9 ps; worst register clock slew 74.0 ps; core_clk_s enable flops 708.4 ps; not routed
 chan_route_r12,bod_chan,finish,-8.1,-50.1,-3.9,0,0,9421.5,44903,sign-off slack electrical placement size (no ECO): F setup -8.1 (11); S setup -4.5 (4); output setup -1.7 in S (1); FF hold -3.9 on 7 scan hops; no SS hold miss; 57.83% utilization; slew over 320 ps on 1449 pins at SS (677 ps at scan_enable_region_67 loads); detailed routing 3 h 28 min on 9 threads
-chan_grt_r13t,bod_chan,grt,-,-,-,0,-,-,-,test from global placement: scan_en regions of 12 um bounded at 64 pins (371 regions); 443 hold buffers at the tree step; enable pin slew on the global routes at SS before repair 262.1 ps worst and none over 320 ps (run 12: 733.1 ps and 2323 pins); lane input split 170/75 ps from placement; scripts/grt_repair.tcl: SS setup -10.7 to -1.7 and hold -0.5 to 2.2 (12 slew and 1 hold buffers), FF hold -19.5 to 2.0 (146 buffers); not routed
+chan_grt_r13t,bod_chan,grt,-,-,-,0,-,-,-,"test from global placement: scan_en regions of 12 um bounded at 64 pins (371 regions); 443 hold buffers at the tree step; enable pin slew on the global routes at SS before repair 262.1 ps worst and none over 320 ps (run 12: 733.1 ps and 2323 pins); lane input split 170/75 ps from placement; scripts/grt_repair.tcl: SS setup -10.7 to -1.7 and hold -0.5 to 2.2 (12 slew and 1 hold buffers), FF hold -19.5 to 2.0 (146 buffers); not routed"
 top_grt_r13,bod_top,grt,-20.2,-55.2,2.1,0,-,-,-,on the global-route views of chan_grt_r13t; tree step repairs setup alone; hold repaired on the global routes one corner a session: 1696 buffers at SS and 1075 at FF (5452 at the tree step with both corners in r12c); SS setup -55.2 to 0.4 by the setup pass and -31.0 after the hold pass (func_f: -20.2 at SRAM ren_in and -8.7 in ret_align); core registers 688.1 ps mean with 90.3 ps skew; core_clk_s enable flops 693.5 ps; DFI slices 402.8-404.8 ps with 11.6-14.9 ps skew
 top_grt_r13b,bod_top,grt,-11.3,-,1.7,0,-,-,-,from global placement with 159 scan enable regions of at most 64 pins (91 in r13a); one more round of leaf repeats (3) and splits (4) on the global routes in a pass of its own; hold repair one corner a session: 1654 buffers at SS and 1187 at FF; SS setup -41.0 to -11.3; core registers 686.8 ps mean with 91.6 ps skew; core_clk_s enable flops 687.7 ps; DFI slices 398.6-403.0 ps with 11.3-13.3 ps skew; worst register clock slew 104.5 ps at u_host_b.wr_data_in[319] (a split copy 83 um from its three sinks)
-chan_route_r13,bod_chan,finish,0.8,0,2.0,0,0,9427.7,44745,SIGNOFF PASS (whole run, recorded); swap ECO: 48 hold swaps at FF and 1 setup swap at SS; detailed routing 2 h 44 min on 10 threads (23.6 GB; 18442/1906/1241/22/4/4/0); no slew over 320 ps; 57.87% utilization; SLVT 14.5%
-top_route_r13,bod_top,finish,0.9,-,-12.1,0,0,4295,27321,SIGNOFF OPEN (whole run recorded at 79ab1de): 26 passed; open slack (FF hold -12.1 on 84 endpoints into partition core_wr pins; shift TT hold -1.9), clocks (3 pins 67.0 ps at TT), electrical (5 pins of one scan-hop net at 356.1 ps); swap ECO 90 hold swaps at FF and 40 setup swaps at SS; detailed routing 1 h 19 min on 5 threads (7806/731/301/0); routed clock trees about 10% faster than on the global routes (core 619.1 ps mean)
+chan_route_r13,bod_chan,finish,0.8,0,2.0,0,0,9427.7,44745,"SIGNOFF PASS (whole run, recorded); swap ECO: 48 hold swaps at FF and 1 setup swap at SS; detailed routing 2 h 44 min on 10 threads (23.6 GB; 18442/1906/1241/22/4/4/0); no slew over 320 ps; 57.87% utilization; SLVT 14.5%"
+top_route_r13,bod_top,finish,0.9,-,-12.1,0,0,4295,27321,"SIGNOFF OPEN (whole run recorded at 79ab1de): 26 passed; open slack (FF hold -12.1 on 84 endpoints into partition core_wr pins; shift TT hold -1.9), clocks (3 pins 67.0 ps at TT), electrical (5 pins of one scan-hop net at 356.1 ps); swap ECO 90 hold swaps at FF and 40 setup swaps at SS; detailed routing 1 h 19 min on 5 threads (7806/731/301/0); routed clock trees about 10% faster than on the global routes (core 619.1 ps mean)"
 top_eco_r13c,bod_top,eco,0.2,-,-7.8,-,-,-,27321,run 13b's routed top with threshold swaps alone: clock pass at SS (core 619.2/648.0 to 688.7/690.2 ps; lanes to 402-403 ps and slices 412-415 ps; one slew driver to SLVT: 356.1 to 311.4 ps) then 302 hold swaps at FF (launching and capturing registers too) and 64 setup swaps at SS; sign-off timing (--only): hold at FF -7.8 ps in shift on 73 host input paths and -4.1 ps in F; clock slew 67.0 ps at TT on 3 pins (open); electrical met
 top_route_r13d,bod_top,finish,0.16,0,0.10,0,0,4325.4,27618,SIGNOFF PASS (whole run recorded at 12727b4; 29 passed) and PASS under --release (30 passed); routed hold pass at FF on top_eco_r13c (297 hold buffers; 7 far clock sinks moved; every net routed again from its guides in 65 min on 10 threads: 7988/703/285/0) then the swap passes again (scan clock balanced in shift: partitions' lane registers 582 to 732-762 ps against 762.5 ps) and a hold pass on the shift constraints (19 swaps); core 689.1 ps mean with 69.5 ps skew; slices 411.3-414.2 ps; worst clock slew 51.3 ps at TT
-top_eco_r13e,bod_top,finish,0.18,-,0.85,0,0,-,29685,not a sign-off: slack and electrical only (--only) pass; run 13d's ECO inputs with every host and DFI output held to the PHYs' FF edge (virtual clocks at 502.1/300.7 ps) and 6 ps more hold margin at the partitions' pins: 3441 hold swaps at FF then 2067 hold buffers (RVT despite dont-use) with every net routed again (8104/817/245/2/0 in 64 min on 10 threads); port check FF output hold -3.8 ps host and -8.1 ps DFI (from -74.2/-41.8) but SS output setup -39.2 ps host and -15.7 ps DFI against the PHYs' 700/420 ps; flat: every register path met in every mode, F SS setup -4.1 ps (38 host_b input endpoints), shift FF hold -28.4 ps (381 host input endpoints)
-top_route_r13f,bod_top,finish,0.06,-,-0.72,0,0,4662.4,30920,SIGNOFF FAIL (whole run recorded at cae2561; 28 passed): hold in shift at FF -0.72 ps at one host input (host_a_wr_data[148]); ECO of commit 2a27f24 from run 13d's ECO inputs: outputs also due at the PHYs' SS edge in the passes at SS, held to their FF edge with 10 ps more margin; 3306 hold buffers (RVT despite -libraries) with every net routed again (7887/758/302/3/0 in 76 min on 10 threads); port check FF output hold met (host 13.2 ps, DFI 8.4 ps), F SS output setup -41.7 ps host and -20.5 ps DFI; flat: every register path met, host input ports F SS -4.0 ps and shift FF -29.5 ps
+top_eco_r13e,bod_top,finish,0.18,-,0.85,0,0,-,29685,"not a sign-off: slack and electrical only (--only) pass; run 13d's ECO inputs with every host and DFI output held to the PHYs' FF edge (virtual clocks at 502.1/300.7 ps) and 6 ps more hold margin at the partitions' pins: 3441 hold swaps at FF then 2067 hold buffers (RVT despite dont-use) with every net routed again (8104/817/245/2/0 in 64 min on 10 threads); port check FF output hold -3.8 ps host and -8.1 ps DFI (from -74.2/-41.8) but SS output setup -39.2 ps host and -15.7 ps DFI against the PHYs' 700/420 ps; flat: every register path met in every mode, F SS setup -4.1 ps (38 host_b input endpoints), shift FF hold -28.4 ps (381 host input endpoints)"
+top_route_r13f,bod_top,finish,0.06,-,-0.72,0,0,4662.4,30920,"SIGNOFF FAIL (whole run recorded at cae2561; 28 passed): hold in shift at FF -0.72 ps at one host input (host_a_wr_data[148]); ECO of commit 2a27f24 from run 13d's ECO inputs: outputs also due at the PHYs' SS edge in the passes at SS, held to their FF edge with 10 ps more margin; 3306 hold buffers (RVT despite -libraries) with every net routed again (7887/758/302/3/0 in 76 min on 10 threads); port check FF output hold met (host 13.2 ps, DFI 8.4 ps), F SS output setup -41.7 ps host and -20.5 ps DFI; flat: every register path met, host input ports F SS -4.0 ps and shift FF -29.5 ps"
+top_route_r13g,bod_top,finish,-43.8,-,3.1,0,0,-,32640,"not a sign-off: slack and electrical only (--only): electrical passed; slack failed with setup at SS in F -43.8 ps at 50 host_b write data inputs; run 13f's ECO inputs; routed pass with the port paths' delay cells swapped to SLVT after each of three hold repair rounds (1246/4236/663 swaps; 2 RVT cells left) and the nets into output ports kept from repair; host inputs held 40 ps longer at FF for flat timing in shift; every net routed again (7989/838/291/0 in 80 min on 10 threads beside another run's routing); SLVT 24.99%; port check F SS output setup -29.5 ps host and -17.6 ps DFI (from -41.7/-20.5) and host inputs -3.6 ps, FF hold met; flat shift FF hold -19.4 ps (5 register endpoints; host inputs met), F SS setup -49.1 ps (97 host_b input endpoints)"

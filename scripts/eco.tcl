@@ -383,6 +383,87 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [lsort $pins]
 }
 
+# Hold delay on the port paths (ECO_PORT_HOLD_VT=SL or L): the delay cells
+# between the host inputs and their registers and between the registers and
+# every output take that threshold, whose delay at SS is a smaller multiple
+# of its delay at FF than the slowest one's (HB4xp67 at 20 ps slew and
+# 0.7 fF: 1.9 times in RVT, 1.7 in LVT, 1.6 in SLVT). Hold repair picks the
+# slowest threshold's delay cells whatever the libraries and dont-use say
+# (run top_eco_r13e), so each round swaps its new cells there and repairs
+# the hold that the swap gave up, ECO_PORT_HOLD_ROUNDS times; the cells of
+# the last repair keep their threshold and are counted. No delay cell may
+# drive an output: at the port's load an RVT one took 209 ps at SS for its
+# 12.4 fF (run top_route_r13f, host_b_credit[5]). Each net into an output
+# port is therefore kept from hold repair, and an output that a delay cell
+# drives first takes a buffer (ECO_PORT_BUFFER) in front of the port.
+proc eco_port_output_nets {block} {
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc eco_port_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc eco_port_path_cells {} {
+  set cells [get_fanout -from [get_ports {host_?_cmd* host_?_wr_data*}] -flat -only_cells]
+  lappend cells {*}[get_fanin -to [all_outputs] -flat -only_cells]
+  return $cells
+}
+
+proc eco_port_hold {hold_repair vt rounds buffer} {
+  set block [ord::get_db_block]
+  set buffer_cell [lindex [get_lib_cells */$buffer] 0]
+  if {$buffer_cell eq ""} {
+    error "ECO_PORT_BUFFER: no library cell $buffer"
+  }
+  for {set round 1} {$round <= $rounds + 1} {incr round} {
+    set buffered 0
+    foreach net [eco_port_output_nets $block] {
+      set driver [eco_port_driver $net]
+      if {$driver ne "NULL" && [string match HB* [[$driver getMaster] getName]]} {
+        insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name eco_port_buffer
+        incr buffered
+      }
+    }
+    set nets 0
+    foreach net [eco_port_output_nets $block] {
+      $net setDoNotTouch 1
+      incr nets
+    }
+    set swapped 0
+    set slowest 0
+    foreach cell [eco_port_path_cells] {
+      set master [get_property $cell ref_name]
+      if {![regsub {^(HB.*)_R$} $master "\\1_$vt" faster]} continue
+      if {$round > $rounds} {
+        incr slowest
+        continue
+      }
+      replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+      incr swapped
+    }
+    puts "ECO port hold round $round: $buffered port buffers, $nets output nets kept from repair, $swapped delay cells to _$vt, $slowest left in RVT"
+    if {$round > $rounds} break
+    {*}$hold_repair
+  }
+  foreach net [eco_port_output_nets $block] {
+    $net setDoNotTouch 0
+  }
+}
+
 set route [expr {![env_var_equals ECO_ROUTE 0]}]
 remove_fillers
 if {$route} {
@@ -453,7 +534,13 @@ if {"hold" in $::env(ECO_REPAIR)} {
     lappend hold_args -libraries $hold_libraries
   }
   unset_dont_use [get_lib_cells HB*]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $hold_percent {*}$hold_args -verbose
+  set hold_repair [list repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $hold_percent \
+                     {*}$hold_args -verbose]
+  if {[info exists ::env(ECO_PORT_HOLD_VT)]} {
+    eco_port_hold $hold_repair $::env(ECO_PORT_HOLD_VT) $::env(ECO_PORT_HOLD_ROUNDS) $::env(ECO_PORT_BUFFER)
+  } else {
+    {*}$hold_repair
+  }
   set_dont_use [get_lib_cells HB*]
 
   # Hold misses that no buffer mends, since their setup share leaves no
