@@ -629,10 +629,11 @@ were idle at least six core cycles before the last answer in every change
 of a stress run, and no test at the ports can tell the mutant from the
 design.
 
-Two later ECO runs of the top (``runs/top_r13e_eco.rst``) are not part of
-this hand-off. Run 13f held every output to the PHYs' FF edge and met
-output hold at FF at every port, but its delay cells cost the outputs
-41.7 ps (host) and 20.5 ps (DFI) of setup at the PHYs' SS edge in F, and
-it missed sign-off by 0.72 ps of shift hold at one host input. Until a
-run meets both, the outputs of this hand-off change up to 75.6 ps (host)
-and 41.8 ps (DFI) too early for the PHYs' hold at FF.
+Four later ECO runs of the top (``runs/top_r13e_eco.rst``,
+``runs/top_r13g_eco.rst``) are not part of this hand-off. The last, run
+13h, meets output hold at FF against the PHYs at every port, and in F
+leaves three outputs short of the PHYs' SS edge (``host_b_status[8]`` by
+37.5 ps, ``dfi2_wrdata[33]`` by 16.5 ps, ``host_a_rd_tag[6]`` by 0.1 ps).
+Until a run meets both at every port, the outputs of this hand-off change
+up to 75.6 ps (host) and 41.8 ps (DFI) too early for the PHYs' hold at
+FF.

@@ -937,7 +937,14 @@ partitions' pins 6 ps more hold margin, since flat timing reads them 3 to
 run 13f this met output hold at FF at every port, but the routed pass's
 3,306 delay cells were RVT, whose delay at SS is two to three times that
 at FF, and the outputs missed setup at the PHYs' SS edge in F by 41.7 ps
-(host) and 20.5 ps (DFI) (``runs/top_r13e_eco.rst``).
+(host) and 20.5 ps (DFI) (``runs/top_r13e_eco.rst``). Since run 13g the
+routed pass keeps every net into an output port from hold repair, so
+that no delay cell drives a port's load, and after each of four repair
+rounds swaps the RVT delay cells on the port paths to SLVT, whose delay
+at SS is a smaller multiple of their delay at FF; the FF passes hold the
+host inputs 10 ps longer for shift. In run 13h this left three outputs
+short of the PHYs' SS edge (worst 37.5 ps) and flat timing met but for
+the host inputs in shift at FF (``runs/top_r13g_eco.rst``).
 
 RTL freeze
 ----------

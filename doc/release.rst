@@ -131,7 +131,7 @@ port check at FF                Output hold -74.2 ps (F) and -75.6 ps (S) at the
                                 502 ps for 700 ps, because much of its delay is in short
                                 balancing stages. The outputs need about 75 ps (host) and 40
                                 ps (DFI) of hold delay at FF, or a tree with more of its delay
-                                in wire. Runs 13e and 13f: see After release 1.0.
+                                in wire. Runs 13e to 13h: see After release 1.0.
 flat timing                     Setup -5.7 ps in F at SS at the host_b write data inputs (47
                                 endpoints), whose budget counts from the mean over both
                                 levels. Hold -3.2 ps at FF on 29 paths between the partitions'
@@ -140,12 +140,14 @@ flat timing                     Setup -5.7 ps in F at SS at the host_b write dat
                                 -28.7 ps at FF in shift at the host write data inputs (397
                                 endpoints), because the scan clock to the partitions was
                                 balanced at SS with RVT swaps, which are relatively faster at
-                                FF. Runs 13e and 13f met every register path; see After
+                                FF. Runs 13e to 13h met every register path; see After
                                 release 1.0.
 ``make signoff`` from a clean   Not run whole. The released levels were built stage by stage
-checkout                        with the committed scripts. The top's ECO as committed after
-                                the release is that of run 13f; run 13d comes from the ECO of
-                                commit ``e65e55d``.
+checkout                        with the committed scripts. A first run in a fresh clone
+                                reproduced both levels exactly up to their global routes and
+                                was stopped in the partition's detailed routing. The top's ECO
+                                as committed after the release makes run 13h; run 13d comes
+                                from the ECO of commit ``e65e55d``.
 SRAM timing and power           The register file has a typical view only, so every figure that
                                 rests on it is an estimate.
 =============================== ================================================================
@@ -153,8 +155,9 @@ SRAM timing and power           The register file has a typical view only, so ev
 After release 1.0
 -----------------
 
-Two ECO runs of the top followed on run 13d's ECO inputs, with the same
-partition (``runs/top_r13e_eco.rst``). Neither replaces run 13d.
+Four ECO runs of the top followed on run 13d's ECO inputs, with the same
+partition (``runs/top_r13e_eco.rst``, ``runs/top_r13g_eco.rst``). None
+replaces run 13d in this release.
 
 ======== =========================================== ==========================================
 run      what changed                                result
@@ -170,10 +173,23 @@ run      what changed                                result
                                                      output setup -41.7 ps (host), -20.5 ps
                                                      (DFI); flat: every register path met, host
                                                      inputs -4.0 ps (F, SS), -29.5 ps (shift, FF)
+13g      the port paths' delay cells swapped to      sign-off slack failed (``--only``): setup
+         SLVT after each hold repair round, no       -43.8 ps in F at SS at 50 host inputs; port
+         delay cell at a port's load, host inputs    check: F SS output setup -29.5 ps (host),
+         held 40 ps longer at FF                     -17.6 ps (DFI); flat: host inputs met in
+                                                     shift, -49.1 ps in F at SS
+13h      as 13g, host inputs held 10 ps longer at    sign-off slack and electrical passed
+         FF; the ECO as committed at ``6ffdc74``     (``--only``); port check: FF output hold met,
+                                                     F SS output setup -37.5 ps (host), -17.5 ps
+                                                     (DFI), three outputs short; flat: met but
+                                                     shift FF hold -20.0 ps at the host inputs
 ======== =========================================== ==========================================
 
 The delay cells of both runs came out RVT (``HB4xp67_ASAP7_75t_R``),
 although run 13f gave the repair only the LVT and SLVT libraries; their
 delay at SS is two to three times that at FF, which is what leaves the
-outputs short at the PHYs' SS edge. The record of run 13f wrote its
-figures to ``runs/signoff.csv``; the file keeps those of run 13d.
+outputs short at the PHYs' SS edge. Runs 13g and 13h swap the port
+paths' delay cells to SLVT after each repair round, and keep every delay
+cell off a port's load. The records of runs 13f and 13h wrote their
+figures to ``runs/signoff.csv``; the file keeps those of run 13d, from
+which the release was made.

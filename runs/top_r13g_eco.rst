@@ -1,5 +1,5 @@
 Top runs 13g and 13h: faster delay cells on the port paths
-=========================================================
+==========================================================
 
 Run 13f (``runs/top_r13e_eco.rst``) met output hold at FF against the
 PHYs at every port, but its delay cells came out RVT, and one of them
@@ -100,3 +100,90 @@ clock's reference where it is in flat timing, delay cells of any
 threshold cannot meet both. That takes the scan trunk to the partitions'
 lane trees built to the core tree's FF/SS ratio (CTS level), which these
 runs did not attempt.
+
+Run top_route_r13h
+------------------
+
+As run 13g, with the host inputs held 10 ps longer at FF instead of 40:
+shift reads their hold about 7 ps worse than the flow's constraints, and
+the 6 ps margin of the routed pass left one of them 0.72 ps short at
+sign-off in run 13f. Four repair rounds instead of three, so that no
+RVT delay cell is left on the port paths. ECO as committed at
+``6ffdc74``.
+
+============================ ============================ ============================
+routed pass, round           SLVT swaps before the round  hold repair
+============================ ============================ ============================
+1                            1,246 (host inputs)          2,631 endpoints, -85.0 ps
+2                            3,673                        562 endpoints
+3                            488                          7 endpoints
+4                            2                            none left
+left                         no RVT delay cell            hold 6.0 ps at FF
+============================ ============================ ============================
+
+Every net was routed again from its guides (9,941 touched by the pass;
+7932/795/346/1/0 violations, detailed routing 71 minutes on ten threads,
+the first hour beside the clean clone's partition routing of
+``runs/make_signoff_clean_r1.rst``; the routed pass 90 minutes, the swap
+passes after it 8 minutes, the finish 7 minutes).
+
+========================= ============================ ===========================
+pass                      before                       after
+========================= ============================ ===========================
+route, hold (FF)          hold -85.0 ps                hold -4.2 ps after routing
+reclock (SS)              setup -35.7 ps               47 swaps
+refast (FF)               hold -4.2 ps                 hold 0.6 ps, 10 swaps
+final (SS)                setup -76.3 ps               setup -37.5 ps, 5 swaps; only
+                                                       outputs against the PHYs' SS
+                                                       edge left (3)
+shift (FF)                hold 0.6 ps                  no swap needed
+========================= ============================ ===========================
+
+The routed top has 31,902 standard cells, 7,308 of them SLVT (22.91%),
+with 5,409 SLVT, 33 LVT and 1,968 RVT delay cells; the RVT ones are off
+the port paths.
+
+Sign-off's slack and electrical checks on the finished top (``--only``):
+both pass, setup 2.8 ps and hold 4.0 ps.
+
+Port check on run 13h with the partition of run 13:
+
+================ ============ ============ ============ ============
+ports            F, SS setup  F, FF hold   S, SS setup  S, FF hold
+================ ============ ============ ============ ============
+host outputs     -37.5 ps     met          met          met
+DFI outputs      -17.5 ps     9.7 ps       74.5 ps      9.5 ps
+host inputs      met          met          met          met
+================ ============ ============ ============ ============
+
+The ECO's last pass at SS left three outputs short of the PHYs' SS edge:
+``host_b_status[8]`` -37.5 ps, ``host_a_rd_tag[6]`` -0.1 ps and
+``dfi2_wrdata[33]`` -16.5 ps. ``host_b_status[8]`` is driven from
+``u_host_a`` across the die: three SLVT delay cells (183 ps at SS) and
+then five repeaters of wire (188 ps at SS), launched from a leaf at
+745.7 ps.
+
+Flat timing of run 13h with the partition of run 13, every mode at SS and
+FF: every register-to-register path meets (setup 2.8 ps in F at SS, hold
+0.9 ps at FF), and so do the host inputs in F at SS (the SLVT delay
+cells). The one miss is hold in shift at FF at the host write data
+inputs, -20.0 ps at 447 endpoints (run 13f: -29.5 ps at 382). Core tree
+over both levels 693.7 ps mean with 68.4 ps of skew at SS in F, lane trees
+with their slices 397.0 to 397.5 ps with 48.3 ps.
+
+Other own checks on run 13h: the final layout passes (31,890 cells, SLVT
+22.9%), the top's clock trees pass in F, S and shift (core registers
+688.8 ps mean with 68.4 ps of skew at SS in F), and all 35 scan chains
+shift through the final netlists of run 13h and the partition of run 13.
+Not run on run 13h: the switching at gate level, which reads the final
+netlists, and the checks that do not read the top's database (the
+partition's clock trees and scan, the simulations of the sources and the
+mux proof), which stand as on run 13f.
+
+Sign-off, whole and recorded (``signoff run --record`` at commit
+``c212479``, whose ECO is that of ``6ffdc74``): under way when this record
+was written; every check that had ended by then had passed (lock, size,
+placement, structure, design, equivalence, grid, parasitics, electrical,
+slack, crossings, corners, bench, power, coverage, macros, LVS, routing,
+RTL, clocks, constraints, exceptions, SDC, gate simulation, IR drop and
+mutants).

@@ -15,13 +15,16 @@ partition's run 13 and the top's run 13d each gave `SIGNOFF PASS` in a
 whole recorded `signoff run`, and both passed the release bars
 (`signoff run --release`). The design as a whole is not signed off
 yet, because two of the project's own checks still miss on the same
-databases (the port check at FF and flat timing) and `make signoff` has
+databases (the port check and flat timing) and `make signoff` has
 not been run whole from a clean checkout. Both stay open with their
-figures (see below and `doc/release.rst`). Two later ECO runs of the top,
-13e and 13f (`runs/top_r13e_eco.rst`), met output hold at FF against the
-PHYs and every register path across the hierarchy, but 13f missed
-sign-off by 0.72 ps of shift hold at one host input and the outputs'
-setup at the PHYs' SS edge, so the release stays on run 13d.
+figures (see below and `doc/release.rst`). After the release, the top's
+ECO as committed at `6ffdc74` makes run 13h (`runs/top_r13g_eco.rst`):
+sign-off's slack and electrical checks pass on it (setup 2.8 ps, hold
+4.0 ps, `--only`), and its whole recorded `signoff run` is under way. With the partition of run 13 it meets flat timing in every
+mode and corner but shift at FF, where the host write data inputs miss
+hold by 20.0 ps, and it meets the port check but for three outputs at
+the PHYs' SS edge in F (worst -37.5 ps). Run 13h is not released: the
+release stays on run 13d.
 
 ![bod_top routed, run top_route_r13d, cells coloured by unit](runs/top_route_r13d_units.png)
 
@@ -101,39 +104,39 @@ Closed:
 
 Open, each with its row in `signoff/pending`:
 
-- Port check. On run 13d: output hold at FF -74.2 ps at the host outputs
-  and about -40 ps at the DFI outputs against the PHYs' derived FF
-  insertion (502.1 and 300.7 ps); met at SS. The top's core tree gives
-  434 ps at FF for 689 ps at SS, a ratio of 0.63, where the model tree of
-  buffers and wire gives 0.72, so every output needs hold delay at FF.
-  Runs 13e and 13f put it in by ECO, each output held to a virtual PHY
-  clock: run 13f meets output hold at FF at every port (host 13.2 ps, DFI
-  8.4 ps), but its 3,306 delay cells came out RVT, though the repair was
-  given only the LVT and SLVT libraries, and cost two to three times their
-  FF delay at SS, so in F the outputs miss setup at the PHYs' SS edge by
-  41.7 ps (host) and 20.5 ps (DFI). Next: delay cells of the faster
-  thresholds at light loads, or a core tree whose delay sits in wire.
-- Flat timing across both levels. On run 13d: in F at SS, setup -5.7 ps at
-  the host_b write data inputs, whose budget counts from the mean over both
-  levels; at FF, hold -3.2 ps on 29 paths between the partitions' pins and
-  the top's registers; in shift at FF, hold -28.7 ps at the host write data
-  inputs. Runs 13e and 13f give the paths at the partitions' pins 6 ps more
-  hold margin in the ECO: every register-to-register path across the
-  hierarchy then meets in every mode and corner, and only the host write
-  data inputs miss (13f: -4.0 ps at SS in F, -29.5 ps at FF in shift). In
-  shift their budget counts from a partition lane register 88 ps before
-  the top's input registers at FF, because the scan trunk to the
-  partitions' lane trees is RVT (FF/SS about 0.55) and the core tree about
-  0.65. Both limits together need more delay at FF for less at SS on those
-  paths than their RVT delay cells give; threshold swaps cannot do it.
-- `make signoff` has not been run whole from a clean checkout. The levels
-  of this release were built stage by stage with the committed scripts
-  over several sessions (stage times below). The top's ECO as committed
-  now is that of run 13f, which misses sign-off by 0.72 ps; the released
-  run 13d comes from the ECO of commit `e65e55d`.
+- Port check (three attempts, runs 13e, 13f and 13g/13h). On run 13d:
+  output hold at FF -74.2 ps at the host outputs and about -40 ps at the
+  DFI outputs against the PHYs' derived FF insertion (502.1 and 300.7 ps);
+  met at SS. The top's core tree gives 378 to 434 ps at FF for 689 to
+  746 ps at SS, a ratio of 0.52 to 0.63, where the model tree of buffers
+  and wire gives 0.72, so every output needs hold delay at FF, which
+  costs 1.6 to 2 times as much at SS. Run 13h meets output hold at FF at
+  every port and S at SS, and in F at SS misses at three outputs:
+  `host_b_status[8]` -37.5 ps (driven from `u_host_a` across the die),
+  `host_a_rd_tag[6]` -0.1 ps and `dfi2_wrdata[33]` -16.5 ps. Next: a core
+  tree whose FF/SS ratio is the model's, at the tree step.
+- Flat timing across both levels (three attempts, runs 13c/13d, 13e/13f
+  and 13g/13h). On run 13h every register-to-register path meets in every
+  mode and corner, and so do the host inputs in F at SS; in shift at FF
+  the host write data inputs miss hold by 20.0 ps (447 endpoints), since
+  their budget counts from a partition lane register about 88 ps before
+  the top's input registers at FF: the scan trunk to the partitions'
+  lane trees is RVT (FF/SS about 0.55) and the top's core tree about
+  0.65. The 30 to 40 ps of hold delay at FF that would take costs about
+  twice that at SS in F (run 13g). Next: the scan trunk built with the
+  core tree's FF/SS ratio.
+- `make signoff` has not been run whole from a clean checkout. A first
+  attempt in a fresh clone (`runs/make_signoff_clean_r1.rst`) stopped at
+  once at `f725309` (the flow's own make under `-j2`, fixed at
+  `a74a6be`), then reproduced both levels' databases exactly up to their
+  global routes and was stopped by hand during the partition's detailed
+  routing. The levels of this release were built stage by stage with the
+  committed scripts over several sessions (stage times below). The top's
+  ECO as committed now makes run 13h; the released run 13d comes from the
+  ECO of commit `e65e55d`.
 
-A fresh clone passed CI (`.ci/run`, empty `HOME`, 14 checks) at commit
-`58f642c` with four cores, as it had at `2c5a980`, `4f62d2b`, `a40bf58`, `3576de6`,
+A fresh clone passed CI (`.ci/run`, empty `HOME`, 14 checks, 28 min 33 s) at
+commit `c212479` with four cores, as it had at `58f642c`, `2c5a980`, `4f62d2b`, `a40bf58`, `3576de6`,
 `a5ec4cf` (with one core), `5354b25`, `7096c2a` and `daebc0c`.
 
 The closure work went class by class, at the causes, in runs 11 to 13d
@@ -150,9 +153,9 @@ The closure work went class by class, at the causes, in runs 11 to 13d
 | hold repair at the top | the tree step repairs setup alone, and hold is repaired on the global routes one corner a session, where each DFI slice's generated clock takes its own corner's latency | 2,841 hold buffers on the global routes (5,452 at run 12's tree step) and 297 in the ECO; the routed top's 27,618 cells against 19,434 synthesized |
 | partition slack | repair on the global routes with the constraints read there; the lane inputs take 170 ps of the cycle and 75 ps of held delay from the top; the ECO swaps thresholds alone | signed off: setup 0.8 ps, hold 2.0 ps (run 13) |
 | top slack | clock balance and hold by threshold swaps on the routed top (launching and capturing registers too), then 297 hold buffers at FF with every net routed again, the swap passes again, and a hold pass on the shift constraints | signed off: setup 0.16 ps, hold 0.10 ps (run 13d) |
-| flat timing in every mode | each partition's own exceptions carried per mode, registers behind clock gates held open timed; the partitions' scan clock balanced in shift to the top's registers; in runs 13e and 13f 6 ps more hold margin at the partitions' pins in the ECO | open: F setup -5.7 ps, FF hold -3.2 ps, shift FF hold -28.7 ps (run 13d); every register path met, host input ports -4.0 ps (F, SS) and -29.5 ps (shift, FF) (run 13f) |
-| port check at FF | the PHYs' clocks at FF take the FF insertion of a library tree that gives 700 and 420 ps at SS (502.1 and 300.7 ps, `doc/interface.rst`); in runs 13e and 13f every output held to the PHYs' FF edge and, in 13f, due at their SS edge in the ECO | open: FF output hold -74.2 ps (host), about -40 ps (DFI) (run 13d); FF hold met, F SS output setup -41.7 ps (host) and -20.5 ps (DFI) (run 13f) |
-| run time | the top is placed, clocked and globally routed on the partition's global-route views while the partition routes; ECO by threshold swaps, and one routed pass that routes every net from its guides | partition run 13 at ten threads: detailed routing 2 h 44 min, ECO 5 min, finish 5 min, sign-off 29 min; top at five threads: global placement 17 min, tree step 26 min, global route 12 min and its repair passes 7 min, detailed routing 1 h 19 min; its ECO at six to ten threads about 1 h 30 min (swap passes 15 min, the routed pass 74 min), finish 8 min, sign-off 70 min on eight cores |
+| flat timing in every mode | each partition's own exceptions carried per mode, registers behind clock gates held open timed; the partitions' scan clock balanced in shift to the top's registers; from run 13e 6 ps more hold margin at the partitions' pins in the ECO; from run 13g SLVT delay cells on the host input paths | open: F setup -5.7 ps, FF hold -3.2 ps, shift FF hold -28.7 ps (run 13d); every register path and F at SS met, shift FF hold -20.0 ps at the host write data inputs (run 13h) |
+| port check at FF | the PHYs' clocks at FF take the FF insertion of a library tree that gives 700 and 420 ps at SS (502.1 and 300.7 ps, `doc/interface.rst`); from run 13e every output held to the PHYs' FF edge and, from 13f, due at their SS edge in the ECO; from 13g the port paths' delay cells SLVT and none at a port's load | open: FF output hold -74.2 ps (host), about -40 ps (DFI) (run 13d); FF hold met, F SS output setup -37.5 ps at one host output and -17.5 ps at the DFI outputs, three outputs short in all (run 13h) |
+| run time | the top is placed, clocked and globally routed on the partition's global-route views while the partition routes; ECO by threshold swaps, and one routed pass that routes every net from its guides | partition run 13 at ten threads: detailed routing 2 h 44 min, ECO 5 min, finish 5 min, sign-off 29 min; top at five threads: global placement 17 min, tree step 26 min, global route 12 min and its repair passes 7 min, detailed routing 1 h 19 min; its ECO at six to ten threads about 1 h 30 min (swap passes 15 min, the routed pass 74 min), finish 8 min, sign-off 70 min on eight cores; a fresh clone reproduced both levels exactly up to their global routes (`runs/make_signoff_clean_r1.rst`), and the whole of `make signoff` is not yet timed |
 
 ## RTL freeze
 
