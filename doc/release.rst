@@ -178,8 +178,8 @@ run      what changed                                result
          delay cell at a port's load, host inputs    check: F SS output setup -29.5 ps (host),
          held 40 ps longer at FF                     -17.6 ps (DFI); flat: host inputs met in
                                                      shift, -49.1 ps in F at SS
-13h      as 13g, host inputs held 10 ps longer at    sign-off slack and electrical passed
-         FF; the ECO as committed at ``6ffdc74``     (``--only``); port check: FF output hold met,
+13h      as 13g, host inputs held 10 ps longer at    ``SIGNOFF PASS``, recorded at ``c212479``,
+         FF; the ECO as committed at ``6ffdc74``     29 checks; port check: FF output hold met,
                                                      F SS output setup -37.5 ps (host), -17.5 ps
                                                      (DFI), three outputs short; flat: met but
                                                      shift FF hold -20.0 ps at the host inputs
@@ -192,4 +192,6 @@ outputs short at the PHYs' SS edge. Runs 13g and 13h swap the port
 paths' delay cells to SLVT after each repair round, and keep every delay
 cell off a port's load. The records of runs 13f and 13h wrote their
 figures to ``runs/signoff.csv``; the file keeps those of run 13d, from
-which the release was made.
+which the release was made. Run 13h passes sign-off
+(``runs/top_route_r13h_signoff.txt``) but is not released: no
+``--release`` run and no hand-off were made from it.

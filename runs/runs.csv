@@ -53,4 +53,4 @@ top_route_r13d,bod_top,finish,0.16,0,0.10,0,0,4325.4,27618,SIGNOFF PASS (whole r
 top_eco_r13e,bod_top,finish,0.18,-,0.85,0,0,-,29685,"not a sign-off: slack and electrical only (--only) pass; run 13d's ECO inputs with every host and DFI output held to the PHYs' FF edge (virtual clocks at 502.1/300.7 ps) and 6 ps more hold margin at the partitions' pins: 3441 hold swaps at FF then 2067 hold buffers (RVT despite dont-use) with every net routed again (8104/817/245/2/0 in 64 min on 10 threads); port check FF output hold -3.8 ps host and -8.1 ps DFI (from -74.2/-41.8) but SS output setup -39.2 ps host and -15.7 ps DFI against the PHYs' 700/420 ps; flat: every register path met in every mode, F SS setup -4.1 ps (38 host_b input endpoints), shift FF hold -28.4 ps (381 host input endpoints)"
 top_route_r13f,bod_top,finish,0.06,-,-0.72,0,0,4662.4,30920,"SIGNOFF FAIL (whole run recorded at cae2561; 28 passed): hold in shift at FF -0.72 ps at one host input (host_a_wr_data[148]); ECO of commit 2a27f24 from run 13d's ECO inputs: outputs also due at the PHYs' SS edge in the passes at SS, held to their FF edge with 10 ps more margin; 3306 hold buffers (RVT despite -libraries) with every net routed again (7887/758/302/3/0 in 76 min on 10 threads); port check FF output hold met (host 13.2 ps, DFI 8.4 ps), F SS output setup -41.7 ps host and -20.5 ps DFI; flat: every register path met, host input ports F SS -4.0 ps and shift FF -29.5 ps"
 top_route_r13g,bod_top,finish,-43.8,-,3.1,0,0,-,32640,"not a sign-off: slack and electrical only (--only): electrical passed; slack failed with setup at SS in F -43.8 ps at 50 host_b write data inputs; run 13f's ECO inputs; routed pass with the port paths' delay cells swapped to SLVT after each of three hold repair rounds (1246/4236/663 swaps; 2 RVT cells left) and the nets into output ports kept from repair; host inputs held 40 ps longer at FF for flat timing in shift; every net routed again (7989/838/291/0 in 80 min on 10 threads beside another run's routing); SLVT 24.99%; port check F SS output setup -29.5 ps host and -17.6 ps DFI (from -41.7/-20.5) and host inputs -3.6 ps, FF hold met; flat shift FF hold -19.4 ps (5 register endpoints; host inputs met), F SS setup -49.1 ps (97 host_b input endpoints)"
-top_route_r13h,bod_top,finish,2.8,0,4.0,0,0,-,31902,"slack and electrical pass (--only); ECO of commit 6ffdc74 from run 13f's ECO inputs: as run 13g with the host inputs held 10 ps longer at FF; four repair rounds (1246/3673/488/2 SLVT swaps; no RVT delay cell left on the port paths); every net routed again (7932/795/346/1/0 in 71 min on 10 threads); SLVT 22.9%; port check FF hold met, F SS output setup -37.5 ps host and -17.5 ps DFI (three outputs short); flat: every register path and F at SS met, shift FF hold -20.0 ps at 447 host input endpoints; clock trees, final layout and top scan shift pass"
+top_route_r13h,bod_top,finish,2.8,0,4.0,0,0,-,31902,"SIGNOFF PASS (whole run recorded at c212479; 29 passed); ECO of commit 6ffdc74 from run 13f's ECO inputs: as run 13g with the host inputs held 10 ps longer at FF; four repair rounds (1246/3673/488/2 SLVT swaps; no RVT delay cell left on the port paths); every net routed again (7932/795/346/1/0 in 71 min on 10 threads); SLVT 22.9%; port check FF hold met, F SS output setup -37.5 ps host and -17.5 ps DFI (three outputs short); flat: every register path and F at SS met, shift FF hold -20.0 ps at 447 host input endpoints; clock trees, final layout and top scan shift pass"

@@ -181,9 +181,10 @@ partition's clock trees and scan, the simulations of the sources and the
 mux proof), which stand as on run 13f.
 
 Sign-off, whole and recorded (``signoff run --record`` at commit
-``c212479``, whose ECO is that of ``6ffdc74``): under way when this record
-was written; every check that had ended by then had passed (lock, size,
-placement, structure, design, equivalence, grid, parasitics, electrical,
-slack, crossings, corners, bench, power, coverage, macros, LVS, routing,
-RTL, clocks, constraints, exceptions, SDC, gate simulation, IR drop and
-mutants).
+``c212479``, whose ECO is that of ``6ffdc74``,
+``runs/top_route_r13h_signoff.txt``): ``SIGNOFF PASS``, 29 checks passed
+(frozen, antenna, rebuilt and faults not applicable), setup 2.8 ps, hold
+4.0 ps, 165.7 mW. The record wrote run 13h's figures to
+``runs/signoff.csv``; that file keeps those of run 13d, from which the
+release was made. The committed ECO therefore gives a signed-off top;
+the port check and flat timing stay open on it as above.

@@ -19,12 +19,14 @@ databases (the port check and flat timing) and `make signoff` has
 not been run whole from a clean checkout. Both stay open with their
 figures (see below and `doc/release.rst`). After the release, the top's
 ECO as committed at `6ffdc74` makes run 13h (`runs/top_r13g_eco.rst`):
-sign-off's slack and electrical checks pass on it (setup 2.8 ps, hold
-4.0 ps, `--only`), and its whole recorded `signoff run` is under way. With the partition of run 13 it meets flat timing in every
+it gave `SIGNOFF PASS` in a whole recorded `signoff run` at commit
+`c212479` (29 checks passed, setup 2.8 ps, hold 4.0 ps,
+`runs/top_route_r13h_signoff.txt`). With the partition of run 13 it meets flat timing in every
 mode and corner but shift at FF, where the host write data inputs miss
 hold by 20.0 ps, and it meets the port check but for three outputs at
-the PHYs' SS edge in F (worst -37.5 ps). Run 13h is not released: the
-release stays on run 13d.
+the PHYs' SS edge in F (worst -37.5 ps). Run 13h is not released (no
+`--release` run, no hand-off built from it): the release stays on run
+13d, and `runs/signoff.csv` keeps run 13d's figures.
 
 ![bod_top routed, run top_route_r13d, cells coloured by unit](runs/top_route_r13d_units.png)
 
@@ -90,6 +92,9 @@ Closed:
 - The top `bod_top` passes sign-off on run 13d (`SIGNOFF PASS` with 29
   checks passing, recorded at `12727b4`, `runs/top_route_r13d_signoff.txt`),
   and passed the release bars (`runs/top_route_r13d_release.txt`).
+- The top's ECO as committed (`6ffdc74`) makes run 13h, which passes
+  sign-off too (`SIGNOFF PASS`, 29 checks, recorded at `c212479`,
+  `runs/top_route_r13h_signoff.txt`; picture `runs/top_route_r13h_units.png`).
 - Own checks on the same two databases (`scripts/own_checks.sh`, 13 of 15
   pass): the clock trees of both levels in F, S and shift (the top's core
   registers 689.1 ps mean with 69.5 ps of skew, DFI slices 411.3 to 414.2
