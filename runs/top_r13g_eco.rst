@@ -161,7 +161,13 @@ The ECO's last pass at SS left three outputs short of the PHYs' SS edge:
 ``dfi2_wrdata[33]`` -16.5 ps. ``host_b_status[8]`` is driven from
 ``u_host_a`` across the die: three SLVT delay cells (183 ps at SS) and
 then five repeaters of wire (188 ps at SS), launched from a leaf at
-745.7 ps.
+745.7 ps. Both interfaces register the shared
+``status_discard`` and ``status_mismatch`` as bits 8 and 9 of their
+status, and synthesis merged the two identical flops of each bit into
+``u_host_a``'s: in the synthesized netlist ``host_b_status[8]`` and
+``host_b_status[9]`` are buffers of ``host_a_status[8]`` and
+``host_a_status[9]`` (read in the synthesized netlist, ``1_2_yosys.v``, which runs 13b to
+13h share).
 
 Flat timing of run 13h with the partition of run 13, every mode at SS and
 FF: every register-to-register path meets (setup 2.8 ps in F at SS, hold

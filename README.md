@@ -117,9 +117,13 @@ Open, each with its row in `signoff/pending`:
   and wire gives 0.72, so every output needs hold delay at FF, which
   costs 1.6 to 2 times as much at SS. Run 13h meets output hold at FF at
   every port and S at SS, and in F at SS misses at three outputs:
-  `host_b_status[8]` -37.5 ps (driven from `u_host_a` across the die),
+  `host_b_status[8]` -37.5 ps (driven from `u_host_a` across the die,
+  since synthesis merged the two interfaces' identical status flops for
+  bits 8 and 9 into `u_host_a`'s: in `1_2_yosys.v` `host_b_status[8]`
+  and `[9]` are buffers of `host_a_status[8]` and `[9]`),
   `host_a_rd_tag[6]` -0.1 ps and `dfi2_wrdata[33]` -16.5 ps. Next: a core
-  tree whose FF/SS ratio is the model's, at the tree step.
+  tree whose FF/SS ratio is the model's, at the tree step, and the
+  status flops of each interface kept apart in synthesis.
 - Flat timing across both levels (three attempts, runs 13c/13d, 13e/13f
   and 13g/13h). On run 13h every register-to-register path meets in every
   mode and corner, and so do the host inputs in F at SS; in shift at FF
