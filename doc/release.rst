@@ -191,7 +191,10 @@ delay at SS is two to three times that at FF, which is what leaves the
 outputs short at the PHYs' SS edge. Runs 13g and 13h swap the port
 paths' delay cells to SLVT after each repair round, and keep every delay
 cell off a port's load. The records of runs 13f and 13h wrote their
-figures to ``runs/signoff.csv``; the file keeps those of run 13d, from
-which the release was made. Run 13h passes sign-off
-(``runs/top_route_r13h_signoff.txt``) but is not released: no
-``--release`` run and no hand-off were made from it.
+figures to ``runs/signoff.csv``; the file kept those of run 13d, from
+which the release was made, up to commit ``972b0d7``. Run 13h passes
+sign-off (``runs/top_route_r13h_signoff.txt``) but is not released. Its
+first ``--release`` run, at ``972b0d7``, passed 29 checks and failed the
+record check alone, on run 13d's figures in ``runs/signoff.csv``; the
+top's rows of that file now hold run 13h's figures, which the committed
+flow builds.

@@ -24,9 +24,15 @@ it gave `SIGNOFF PASS` in a whole recorded `signoff run` at commit
 `runs/top_route_r13h_signoff.txt`). With the partition of run 13 it meets flat timing in every
 mode and corner but shift at FF, where the host write data inputs miss
 hold by 20.0 ps, and it meets the port check but for three outputs at
-the PHYs' SS edge in F (worst -37.5 ps). Run 13h is not released (no
-`--release` run, no hand-off built from it): the release stays on run
-13d, and `runs/signoff.csv` keeps run 13d's figures.
+the PHYs' SS edge in F (worst -37.5 ps). Run 13h is not released yet.
+Its first `signoff run --release` (at commit `972b0d7`) passed 29 checks
+and failed the record check alone, since `runs/signoff.csv` then held
+run 13d's figures (cell area 4,761.4 against 4,325.4 um2). The top's rows
+of `runs/signoff.csv` now hold run 13h's figures from its recorded run,
+because the committed flow builds run 13h and a plain `signoff run` of
+what `make signoff` builds compares against them; the partition's rows
+are run 13's, as before. The release stays on run 13d until run 13h
+passes the release bars.
 
 ![bod_top routed, run top_route_r13d, cells coloured by unit](runs/top_route_r13d_units.png)
 
@@ -51,8 +57,9 @@ figures come from its run 13d (`top_route_r13d`): the routed top of run
 13b (`runs/top_r13.rst`) repaired by the ECO as committed at `e65e55d`
 (`runs/top_r13_eco.rst`) and finished to GDS, judged whole by
 `signoff run --record` at commit `12727b4`
-(`runs/top_route_r13d_signoff.txt`). Both levels' figures are in
-`runs/signoff.csv`. Flat timing, the port check and the clock tree checks
+(`runs/top_route_r13d_signoff.txt`). Run 13d's figures were in
+`runs/signoff.csv` up to commit `972b0d7`; the top's rows now hold run
+13h's. Flat timing, the port check and the clock tree checks
 ran on the same two final databases, on SPEF that OpenROAD extracted from
 each (`scripts/own_checks.sh`). SRAM paths rest on a typical-only view and
 are estimates. The bench figures come from the sign-off bench check on the
