@@ -352,6 +352,10 @@ handoff:
 # partition's sign-off runs beside the top's ECO, and the own checks beside
 # the top's sign-off; each leaves a PASS file in build/signoff_status.
 SIGNOFF_STATUS = build/signoff_status
+# make signoff judges each level with the release bars, so that one run
+# gives both the verdict and the release verdict; SIGNOFF_FLAGS= gives
+# the plain run (SIGNOFF OPEN where all that fails is pending).
+SIGNOFF_FLAGS ?= --release
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
@@ -365,9 +369,9 @@ signoff:
 	$(HANDOFF) || status=1; \
 	exit $$status
 signoff-chan:
-	(signoff run signoff/bod_chan.toml && touch $(SIGNOFF_STATUS)/chan.PASS) 2>&1 | tee $(SIGNOFF_STATUS)/chan.log
+	(signoff run signoff/bod_chan.toml $(SIGNOFF_FLAGS) && touch $(SIGNOFF_STATUS)/chan.PASS) 2>&1 | tee $(SIGNOFF_STATUS)/chan.log
 signoff-top:
-	(signoff run signoff/bod_top.toml && touch $(SIGNOFF_STATUS)/top.PASS) 2>&1 | tee $(SIGNOFF_STATUS)/top.log
+	(signoff run signoff/bod_top.toml $(SIGNOFF_FLAGS) && touch $(SIGNOFF_STATUS)/top.PASS) 2>&1 | tee $(SIGNOFF_STATUS)/top.log
 signoff-own:
 	(scripts/own_checks.sh && touch $(SIGNOFF_STATUS)/own.PASS) 2>&1 | tee $(SIGNOFF_STATUS)/own.log
 

@@ -203,7 +203,7 @@ The test command, which CI runs, is `make ci`.
 | `make chan-timing TIMING_STAGE=5_1_grt MODE=func_s` | timing of a saved stage of a level in one mode |
 | `make chan-image IMAGE_STAGE=6_final` | layout picture of a saved stage |
 | `make chan-eco`, `make top-eco` | timing ECO on the routed database, one corner a pass, ahead of the finish stage |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the partition's beside the top's ECO) and the own checks beside the top's sign-off, then the hand-off; `build/signoff_status` holds a PASS file for each that passed |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run --release` on each (the partition's beside the top's ECO) and the own checks beside the top's sign-off, then the hand-off; `build/signoff_status` holds a PASS file for each that passed |
 | `make handoff` | from each level's database as sign-off judged it, `build/handoff/` with both GDS, the partition's LEF and its SS, TT and FF Liberty as the top was signed off on, the netlists with and without power pins, sign-off's SPEF of each corner, each mode's SDC, and `manifest.tsv` (file, level, view, corner or mode, run, verdict, commit, origin, source, checksum); it fails on any missing input or one that differs from what sign-off read |
 | `make own-checks` | the own checks below, on the routed databases in `build/` |
 | `make model` | the Murphi models of the message protocol and the accumulator pipeline |
