@@ -54,3 +54,5 @@ top_eco_r13e,bod_top,finish,0.18,-,0.85,0,0,-,29685,"not a sign-off: slack and e
 top_route_r13f,bod_top,finish,0.06,-,-0.72,0,0,4662.4,30920,"SIGNOFF FAIL (whole run recorded at cae2561; 28 passed): hold in shift at FF -0.72 ps at one host input (host_a_wr_data[148]); ECO of commit 2a27f24 from run 13d's ECO inputs: outputs also due at the PHYs' SS edge in the passes at SS, held to their FF edge with 10 ps more margin; 3306 hold buffers (RVT despite -libraries) with every net routed again (7887/758/302/3/0 in 76 min on 10 threads); port check FF output hold met (host 13.2 ps, DFI 8.4 ps), F SS output setup -41.7 ps host and -20.5 ps DFI; flat: every register path met, host input ports F SS -4.0 ps and shift FF -29.5 ps"
 top_route_r13g,bod_top,finish,-43.8,-,3.1,0,0,-,32640,"not a sign-off: slack and electrical only (--only): electrical passed; slack failed with setup at SS in F -43.8 ps at 50 host_b write data inputs; run 13f's ECO inputs; routed pass with the port paths' delay cells swapped to SLVT after each of three hold repair rounds (1246/4236/663 swaps; 2 RVT cells left) and the nets into output ports kept from repair; host inputs held 40 ps longer at FF for flat timing in shift; every net routed again (7989/838/291/0 in 80 min on 10 threads beside another run's routing); SLVT 24.99%; port check F SS output setup -29.5 ps host and -17.6 ps DFI (from -41.7/-20.5) and host inputs -3.6 ps, FF hold met; flat shift FF hold -19.4 ps (5 register endpoints; host inputs met), F SS setup -49.1 ps (97 host_b input endpoints)"
 top_route_r13h,bod_top,finish,2.8,0,4.0,0,0,-,31902,"SIGNOFF PASS (whole run recorded at c212479; 29 passed); ECO of commit 6ffdc74 from run 13f's ECO inputs: as run 13g with the host inputs held 10 ps longer at FF; four repair rounds (1246/3673/488/2 SLVT swaps; no RVT delay cell left on the port paths); every net routed again (7932/795/346/1/0 in 71 min on 10 threads); SLVT 22.9%; port check FF hold met, F SS output setup -37.5 ps host and -17.5 ps DFI (three outputs short); flat: every register path and F at SS met, shift FF hold -20.0 ps at 447 host input endpoints; clock trees, final layout and top scan shift pass"
+chan_clean_r2,bod_chan,finish,0.8,0,2.0,0,0,9427.7,44745,"SIGNOFF PASS under --release in make signoff from a clean clone (745b228); run 13's partition but for 69 hold swaps at FF where run 13 had 48 (21 flops RVT where run 13 has LVT); views equal to run 13's; detailed routing 2 h 16 min on 10 threads (18442 ... 0)"
+top_clean_r2,bod_top,finish,2.8,0,4.0,0,0,-,31902,"SIGNOFF PASS under --release in make signoff from a clean clone (745b228; 30 passed); databases equal to run 13h's from the global route to 6_final.odb and the final netlist; port check F SS -37.5/-17.5 ps; flat shift FF hold -20.0 ps at 447 host input endpoints"

@@ -10,29 +10,23 @@ spacing and decodes the devices' SEC-DED partial sums. The top adds the four
 partitions' partial sums and accumulates them into eight two-port SRAMs, which
 the host reads back.
 
-This is release 1.0. Both levels pass the sign-off command: the
-partition's run 13 and the top's run 13d each gave `SIGNOFF PASS` in a
-whole recorded `signoff run`, and both passed the release bars
-(`signoff run --release`). The design as a whole is not signed off
-yet, because two of the project's own checks still miss on the same
-databases (the port check and flat timing) and `make signoff` has
-not been run whole from a clean checkout. Both stay open with their
-figures (see below and `doc/release.rst`). After the release, the top's
-ECO as committed at `6ffdc74` makes run 13h (`runs/top_r13g_eco.rst`):
-it gave `SIGNOFF PASS` in a whole recorded `signoff run` at commit
-`c212479` (29 checks passed, setup 2.8 ps, hold 4.0 ps,
-`runs/top_route_r13h_signoff.txt`). With the partition of run 13 it meets flat timing in every
-mode and corner but shift at FF, where the host write data inputs miss
-hold by 20.0 ps, and it meets the port check but for three outputs at
-the PHYs' SS edge in F (worst -37.5 ps). Run 13h is not released yet.
-Its first `signoff run --release` (at commit `972b0d7`) passed 29 checks
-and failed the record check alone, since `runs/signoff.csv` then held
-run 13d's figures (cell area 4,761.4 against 4,325.4 um2). The top's rows
-of `runs/signoff.csv` now hold run 13h's figures from its recorded run,
-because the committed flow builds run 13h and a plain `signoff run` of
-what `make signoff` builds compares against them; the partition's rows
-are run 13's, as before. The release stays on run 13d until run 13h
-passes the release bars.
+One `make signoff` from a clean clone (checkout at commit `745b228`,
+`runs/make_signoff_clean_r2.rst`) built both levels from the sources to
+GDS and judged each with `signoff run --release`: `SIGNOFF PASS` at both
+levels (partition 28 checks, top 30 checks), in 5 h 31 min from the
+clone's first step to the top's sign-off verdict. Its top equals run 13h
+(`runs/top_r13g_eco.rst`) database for database; its partition is run
+13's but for 21 flops that the committed ECO swaps for hold. The design
+as a whole is not signed off: on the same databases two of the
+project's own checks still miss, each after three recorded attempts and
+listed in `signoff/pending`: the port check (three outputs short of the
+PHYs' SS edge in F, worst -37.5 ps) and flat timing (hold in shift at
+FF, -20.0 ps at the host write data inputs). Every other own check
+passes on them. The release stays 1.0 (top run 13d, partition run 13,
+below) until the hand-off and the documents are made from the clean
+build; the figures of this run are in `runs/make_signoff_clean_r2.rst`,
+and the top's rows of `runs/signoff.csv` hold run 13h's figures, which
+the committed flow builds.
 
 ![bod_top routed, run top_route_r13d, cells coloured by unit](runs/top_route_r13d_units.png)
 
