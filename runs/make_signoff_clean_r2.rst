@@ -29,7 +29,36 @@ threads while the partition's tree step and global route ran.
 Stage times
 -----------
 
-STAGE_TIMES
+Each step's time is its log's birth to its last write (every step of
+both levels, each sign-off run and each own check), as tabled by
+``scripts/stage_times.py`` in ``runs/make_signoff_clean_r2_stages.rst``.
+In short, all times UTC:
+
+====================================================================== ============= ========== ======================
+stage                                                                  from - to     time       threads
+====================================================================== ============= ========== ======================
+partition, synthesis to its global-route views                         22:37 - 23:34 57 min     ten
+partition, detailed routing                                            23:32 - 01:47 2 h 16 min ten
+partition, ECO, finish, views                                          01:48 - 02:00 12 min     ten
+top on the global-route views, synthesis to the repaired global routes 23:35 - 00:31 56 min     five
+top, detailed routing                                                  00:31 - 01:52 1 h 21 min five
+partition sign-off, release bars                                       01:58 - 02:14 16 min     beside the top's ECO
+top ECO, eight passes (the routed pass 58 min)                         02:01 - 03:14 1 h 13 min ten in the routed pass
+top finish                                                             03:14 - 03:20 6 min
+top sign-off, release bars                                             03:20 - 04:08 48 min     beside the own checks
+own checks (flat timing 37 min, then the proof 23 min)                 03:20 - 04:20 1 h 0 min
+hand-off                                                               04:20 - 04:20 14 s
+whole of make signoff                                                  22:37 - 04:20 5 h 43 min
+====================================================================== ============= ========== ======================
+
+In the top's first stages placement took 13 min, the tree step 22 min
+and the global route 11 min.
+
+The critical path is the partition through its views (3 h 23 min), then
+the top's ECO and finish (1 h 19 min) and the top's sign-off beside the
+own checks (1 h 0 min). ``make signoff`` exited with status 2: both
+sign-off runs passed and the hand-off was built, and the own checks
+failed on the port check and flat timing.
 
 Results
 -------
@@ -77,15 +106,30 @@ flat timing                      fail     every mode and corner met but shift at
                                           -20.0 ps at 447 host input endpoints; core over
                                           both levels 693.7 ps mean at SS with 68.4 ps of
                                           skew in F
-mux select proof                 MUX_PROOF
+mux select proof                 pass     the three rules of the core mux's exceptions
 ================================ ======== ==================================================
 
 The two that fail are the open items of ``signoff/pending`` with the
 figures of run 13h, which this run repeats.
 
-Hand-off: HANDOFF
+Hand-off: ``make signoff`` built ``build/handoff`` (24 files, manifest
+at commit ``745b228``) from the two sign-off runs above, after checking
+every input against the checksums that sign-off recorded; the partition
+views in it are the files that the top's sign-off read.
 
 What it shows
 -------------
 
-SHOWS
+* ``make signoff`` from a clean checkout gives ``SIGNOFF PASS`` under
+  the release bars at both levels, builds the hand-off, and takes 5 h
+  43 min on this machine (15 cores, 47 GB) with nothing else running
+  but the first 38 minutes of one other sign-off run.
+* Routing repeats exactly at a fixed thread count: the top's databases
+  equal run 13h's, which was built stage by stage over two sessions, and
+  the partition's routing equals run 13's.
+* The partition of run 13 came from the ECO of an older commit; the
+  committed ECO swaps 21 more flops for hold there, with the same views
+  and sign-off figures.
+
+Not shown: the run's memory peak (not logged; the two detailed routings
+overlapped from 00:31 to 01:47, at 23.6 and 17.4 GB in earlier runs).
