@@ -1,5 +1,162 @@
-Aubisque-BOD release 1.0
-========================
+Aubisque-BOD releases
+=====================
+
+Release 1.1
+-----------
+
+Release 1.1 is the block ``bod_top`` with its four copies of the
+hardened partition ``bod_chan``, routed to GDS in ASAP7 at 1.0 GHz at SS
+in F, S and scan shift, as one ``make signoff`` built it from a clean
+checkout (``runs/make_signoff_clean_r2.rst``). Both levels pass the
+sign-off command under the release bars: ``signoff run --release`` gave
+``SIGNOFF PASS`` at each level in that run. The design as a whole is not
+signed off, because two of the project's own checks still miss on the
+same databases after three recorded attempts each (the port check and
+flat timing); they are listed at the end with their figures.
+
+Databases and commits
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran in a fresh clone from 22:37 UTC on 2026-12-27 to
+04:20 the next day (5 h 43 min). The clone began at ``0a3e869`` and was
+fast-forwarded during the first step to ``745b228``; the commits between
+change the sign-off runs' flag, ``runs/signoff.csv`` and documents, which
+no build step reads (the run's record gives each file).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 36 36
+
+   * - level
+     - run
+     - made by
+     - sign-off
+   * - ``bod_chan``
+     - ``chan_clean_r2``
+     - ``make signoff`` at ``745b228``: run 13's partition up to its
+       detailed routing, then the committed swap ECO (69 hold swaps at
+       FF, one setup swap at SS) and the finish stage; the views are byte
+       for byte those of run 13
+     - ``SIGNOFF PASS`` under ``--release``, 28 checks passed, record 22
+       of 22 figures within bounds (``runs/make_signoff_clean_r2_chan.txt``)
+   * - ``bod_top``
+     - ``top_clean_r2``
+     - ``make signoff`` at ``745b228``, on the partition's global-route
+       views up to detailed routing, then the ECO's eight passes and the
+       finish stage on its final views; every database equal to run 13h's
+     - ``SIGNOFF PASS`` under ``--release``, 30 checks passed, record 22
+       of 22 figures within bounds (``runs/make_signoff_clean_r2_top.txt``)
+
+============================== ================ ================
+figure                         ``bod_chan``     ``bod_top``
+============================== ================ ================
+setup slack at SS, all modes   0.8 ps           2.8 ps
+hold slack, all corners        2.0 ps           4.0 ps
+clock slew at TT               50.9 ps          50.9 ps
+static IR drop, worst rail     0.39%            1.54%
+power at the workload          18.4 mW          165.7 mW
+placed standard cells          44,745           31,890
+utilization                    57.87%           66.1%
+============================== ================ ================
+
+Own checks
+~~~~~~~~~~
+
+``make signoff`` ran the project's own checks (``scripts/own_checks.sh``)
+on the same two final databases.
+
+================================ ======== ==================================================
+check                            result   figure
+================================ ======== ==================================================
+clock trees, both levels,        pass     top's core registers 688.8 ps mean at SS with
+F, S and shift                            68.4 ps of skew in F
+final layout                     pass     partition 44,745 cells, SLVT 14.5%; top 31,890
+                                          standard cells, SLVT 22.9%
+scan shift, 35 chains            pass     every chain of both final netlists
+switching on the sources         pass     no mux output pulse under 450 ps, no data lost
+switching at gate level (SDF)    pass     shortest mux pulse 483 ps at SS, 495 ps at FF
+four-state reset                 pass     no control output unknown after reset
+mux select proof                 pass     the three rules of the core mux's exceptions
+port check                       open     F at SS output setup -37.5 ps (host), -17.5 ps
+                                          (DFI); FF hold met (9.5 ps); S met
+flat timing                      open     every mode and corner met but shift at FF: hold
+                                          -20.0 ps at 447 host input endpoints; core over
+                                          both levels 693.7 ps mean at SS with 68.4 ps of
+                                          skew in F
+================================ ======== ==================================================
+
+Hand-off
+~~~~~~~~
+
+``make signoff`` built ``build/handoff`` as its last step from the two
+sign-off runs above, and checked every input against the checksums that
+sign-off recorded; the partition views in it are the files that the
+top's sign-off read. What each file is for is given in the Aubisque-BOD
+integration notes, section Hand-off views. The manifest
+(``manifest.tsv``) names run ``signoff`` (the sign-off runs of ``make
+signoff``) and commit ``745b228`` for every file; the table below is its
+summary. Each level's three SPEF files are one extraction, as sign-off
+wrote them.
+
+======================= ======== ======================= ============ ======= =================
+file                    level    view                    corner, mode verdict SHA-256, first 16
+======================= ======== ======================= ============ ======= =================
+``bod_chan.gds``        bod_chan gds                     -            PASS    172189b0be029869
+``bod_top.gds``         bod_top  gds                     -            PASS    8390927cafcb36c7
+``bod_chan.lef``        bod_chan lef                     -            PASS    ada27d31751d859f
+``bod_chan_slow.lib``   bod_chan liberty                 SS           PASS    af20757e9707e731
+``bod_chan_typ.lib``    bod_chan liberty                 TT           PASS    e675bebe5ab7ac40
+``bod_chan_fast.lib``   bod_chan liberty                 FF           PASS    9020b9c743dea976
+``bod_chan.v``          bod_chan netlist                 -            PASS    a3196dba5f26e219
+``bod_chan.pg.v``       bod_chan netlist with power pins -            PASS    27be6c0ee74c3e4b
+``bod_top.v``           bod_top  netlist                 -            PASS    520239b402b9fdbe
+``bod_top.pg.v``        bod_top  netlist with power pins -            PASS    df18313bdc2a5777
+``bod_chan_slow.spef``  bod_chan spef                    SS           PASS    9cec0a5039062c6c
+``bod_chan_typ.spef``   bod_chan spef                    TT           PASS    9cec0a5039062c6c
+``bod_chan_fast.spef``  bod_chan spef                    FF           PASS    9cec0a5039062c6c
+``bod_top_slow.spef``   bod_top  spef                    SS           PASS    66a9b844ed5e7d93
+``bod_top_typ.spef``    bod_top  spef                    TT           PASS    66a9b844ed5e7d93
+``bod_top_fast.spef``   bod_top  spef                    FF           PASS    66a9b844ed5e7d93
+``bod_chan_func_f.sdc`` bod_chan sdc                     func_f       PASS    3960823e11e728de
+``bod_chan_func_s.sdc`` bod_chan sdc                     func_s       PASS    8c81713eea3a499e
+``bod_chan_shift.sdc``  bod_chan sdc                     shift        PASS    ea817ba22c774588
+``bod_top_func_f.sdc``  bod_top  sdc                     func_f       PASS    bcb835faccd50637
+``bod_top_func_s.sdc``  bod_top  sdc                     func_s       PASS    1ebb6b79ff9b0844
+``bod_top_shift.sdc``   bod_top  sdc                     shift        PASS    b99792709ad1eb1d
+``switch.log``          bod_top  switching simulation    -            exit 0  234e21ea9a2a1fa3
+``switch_gate.log``     bod_top  switching simulation    -            exit 0  d9c7dc54adc301fe
+======================= ======== ======================= ============ ======= =================
+
+Open items
+~~~~~~~~~~
+
+=============================== ================================================================
+item                            figure and cause
+=============================== ================================================================
+port check                      F at SS: output setup -37.5 ps at ``host_b_status[8]`` and
+                                -17.5 ps at the DFI outputs, three outputs short of the PHYs'
+                                SS edge in all; FF hold met at every port. The top's core tree
+                                gives 378 to 434 ps at FF for 689 to 746 ps at SS (a ratio of
+                                0.52 to 0.63, the model tree 0.72), so the outputs' hold delay
+                                at FF costs 1.6 to 2 times as much at SS; ``host_b_status[8]``
+                                is driven from ``u_host_a`` across the die, since synthesis
+                                merged both interfaces' identical status flops. Three attempts
+                                (runs 13e, 13f, 13g/13h) in ``signoff/pending``.
+flat timing                     Shift at FF: hold -20.0 ps at 447 host write data input
+                                endpoints, whose budget counts from a partition lane register
+                                about 88 ps before the top's input registers at FF (the scan
+                                trunk to the lane trees is RVT). Every register-to-register
+                                path meets in every mode and corner. Three attempts (runs
+                                13c/13d, 13e/13f, 13g/13h) in ``signoff/pending``.
+SRAM timing and power           The register file has a typical view only, so every figure that
+                                rests on it is an estimate.
+=============================== ================================================================
+
+Release 1.0
+-----------
+
+Release 1.0 stands below as it was made, with top run 13d and partition
+run 13, which were built stage by stage; release 1.1 replaces it.
 
 Release 1.0 is the block ``bod_top`` with its four copies of the hardened
 partition ``bod_chan``, routed to GDS in ASAP7 at 1.0 GHz at SS in F, S
@@ -12,7 +169,7 @@ is not signed off yet, because two of the project's own checks stay open
 items are listed at the end with their figures.
 
 Databases and commits
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 Each level's final database was made by the committed flow of the commit
 named here and judged whole by a recorded ``signoff run`` at the commit
@@ -53,7 +210,7 @@ checkout, so it has not been shown that it reproduces these figures within
 the record check's bounds.
 
 Own checks
-----------
+~~~~~~~~~~
 
 The project's own checks (``scripts/own_checks.sh``) ran on the same two
 final databases.
@@ -77,7 +234,7 @@ flat timing                     open     core over both levels 694.5 ps with 69.
 =============================== ======== =============================================================
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` built ``build/handoff`` from the two recorded sign-off
 runs, and checked every input against the checksums that sign-off
@@ -119,7 +276,7 @@ file                     level      view                     corner, mode     ve
 ======================== ========== ======================== ================ ======== ================
 
 Open items
-----------
+~~~~~~~~~~
 
 =============================== ================================================================
 item                            figure and cause
@@ -153,7 +310,7 @@ SRAM timing and power           The register file has a typical view only, so ev
 =============================== ================================================================
 
 After release 1.0
------------------
+~~~~~~~~~~~~~~~~~
 
 Four ECO runs of the top followed on run 13d's ECO inputs, with the same
 partition (``runs/top_r13e_eco.rst``, ``runs/top_r13g_eco.rst``). None
