@@ -12,15 +12,18 @@ to M6 inside a partition, so the chip routes over the block above M7 only.
 What the block does at its ports is given in the Aubisque-BOD interface,
 section Ports, and is not repeated here.
 
-The partition passes sign-off on run ``chan_route_r13``. The top's final
-database is run ``top_route_r13d`` (``top_eco_r13d`` in its run record),
-which is the routed top of run 13b repaired by a new ECO in place of run
-13b's own swap ECO. The new ECO balanced the clock trees by threshold
-swaps, put in 297 hold buffers with every net routed again, and then ran
-the swap passes once more. Its whole recorded sign-off ended with this
-line::
+These notes go with release 1.1, whose hand-off one ``make signoff``
+from a clean checkout built (commit ``745b228``). Its partition is run
+``chan_clean_r2``: run 13's partition (``chan_route_r13``) but for 21
+flops that the committed ECO swaps for hold, with the same LEF and
+Liberty views. Its top is run ``top_clean_r2``, whose databases equal
+those of run 13h (``top_route_r13h``): the routed top of run 13b repaired
+by the committed ECO, whose routed pass puts SLVT delay cells on the
+port paths and routes every net again. Each level's sign-off under the
+release bars ended with these lines::
 
-    SIGNOFF PASS bod_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS bod_chan: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bod_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
@@ -34,27 +37,30 @@ line::
      - cells routed
      - SLVT share
    * - ``bod_chan``
-     - ``chan_route_r13``
-     - PASS, 27 checks passed
+     - ``chan_clean_r2``
+     - PASS, 28 checks passed
      - 0.8 ps
      - 2.0 ps
      - 44,745
      - 14.5%
    * - ``bod_top``
-     - ``top_route_r13d``
-     - PASS, 29 checks passed
-     - 0.2 ps
-     - 0.1 ps
-     - 27,618
-     - 6.9%
+     - ``top_clean_r2``
+     - PASS, 30 checks passed
+     - 2.8 ps
+     - 4.0 ps
+     - 31,890
+     - 22.9%
 
 The cell counts and SLVT shares come from the final layout check on the
 same databases, which also found the partition at 57.87% utilization.
 Two of the project's own checks still miss on these databases (the port
-check at FF and flat timing), so the block as a whole is not signed off.
-They are listed with their figures under Open items. Every figure below
-names the run that made it, and where a figure still comes from an older
-run, the text says so and why.
+check and flat timing), so the block as a whole is not signed off.
+They are listed with their figures under Open items, with the clock
+trees' figures of the release's own checks. Elsewhere these notes give
+figures read on release 1.0's databases (``top_route_r13d`` with
+``chan_route_r13``), which share the partition's placement and routing
+and the top's routes up to its ECO; where a figure names those runs, it
+has not been read again on release 1.1's.
 
 Hand-off views
 --------------
@@ -590,10 +596,9 @@ both corners loaded, and the delay of the scan repeater chain.
 Open items
 ----------
 
-The partition passes sign-off (``chan_route_r13``, SIGNOFF PASS), and the
-top's recorded sign-off of ``top_route_r13d`` gave SIGNOFF PASS. The
-items below are the project's own checks that still miss on these two
-databases.
+Both levels pass sign-off under the release bars (``chan_clean_r2``,
+``top_clean_r2``, SIGNOFF PASS). The items below are the project's own
+checks that still miss on these two databases.
 
 .. list-table::
    :header-rows: 1
@@ -602,20 +607,23 @@ databases.
    * - item
      - figure
      - run
-   * - port check at FF (own check)
-     - Output hold -74.2 ps in F and -75.6 ps in S at the host ports, and
-       -39.5 to -41.8 ps at the DFI ports, against PHY clocks at 502.1 ps
-       and 300.7 ps. At FF the top's core registers sit 82 ps and its DFI
-       slices 65 to 67 ps before the PHYs' assumed insertion. At SS the
-       check is met in F and S.
-     - ``top_route_r13d`` with ``chan_route_r13``
+   * - port check (own check)
+     - Output hold at FF met at every host and DFI port (9.5 ps at worst)
+       against PHY clocks at 502.1 ps and 300.7 ps, and S met at SS. In
+       F at SS three outputs miss the PHYs' SS edge: ``host_b_status[8]``
+       by 37.5 ps, ``dfi2_wrdata[33]`` by 16.5 ps and ``host_a_rd_tag[6]``
+       by 0.1 ps. ``host_b_status[8]`` is driven from ``u_host_a`` across
+       the die, since synthesis merged both interfaces' identical status
+       flops.
+     - ``top_clean_r2`` with ``chan_clean_r2``
    * - flat timing (own check)
-     - In F at SS setup -5.7 ps on 47 endpoints, the worst at the host
-       write data input registers. At FF hold -3.2 ps on 29 endpoints in
-       F and in S, the worst across the partition boundary. In shift at
-       FF hold -28.7 ps on 397 endpoints, the worst at the host write data
-       input registers. S at SS and shift at SS are met.
-     - ``top_route_r13d`` with ``chan_route_r13``
+     - Every mode and corner met (setup 2.8 ps in F at SS, hold 0.9 ps at
+       FF) but shift at FF: hold -20.0 ps on 447 endpoints at the host
+       write data input registers, whose budget counts from the flat mean
+       of the scan clock, a partition lane register about 88 ps before the
+       top's input registers at FF. Core tree over both levels 693.7 ps
+       mean at SS with 68.4 ps of skew in F.
+     - ``top_clean_r2`` with ``chan_clean_r2``
 
 The same run of the own checks passed the other 13. On the two databases
 these are the clock trees of both levels in F, S and shift, the final
@@ -629,11 +637,7 @@ were idle at least six core cycles before the last answer in every change
 of a stress run, and no test at the ports can tell the mutant from the
 design.
 
-Four later ECO runs of the top (``runs/top_r13e_eco.rst``,
-``runs/top_r13g_eco.rst``) are not part of this hand-off. The last, run
-13h, meets output hold at FF against the PHYs at every port, and in F
-leaves three outputs short of the PHYs' SS edge (``host_b_status[8]`` by
-37.5 ps, ``dfi2_wrdata[33]`` by 16.5 ps, ``host_a_rd_tag[6]`` by 0.1 ps).
-Until a run meets both at every port, the outputs of this hand-off change
-up to 75.6 ps (host) and 41.8 ps (DFI) too early for the PHYs' hold at
-FF.
+Release 1.0's hand-off (``top_route_r13d``) missed output hold at FF by
+up to 75.6 ps (host) and 41.8 ps (DFI) against the PHYs; release 1.1's
+meets it at every port and misses the PHYs' SS edge at the three outputs
+above.
