@@ -143,8 +143,8 @@ Open, each with its row in `signoff/pending`:
 - SRAM timing and power rest on the register file's typical-only view
   and are estimates.
 
-A fresh clone passed CI (`.ci/run`, empty `HOME`, 14 checks, 28 min 33 s) at
-commit `c212479` with four cores, as it had at `58f642c`, `2c5a980`, `4f62d2b`, `a40bf58`, `3576de6`,
+A fresh clone passed CI (`.ci/run`, empty `HOME`, 14 checks, 28 min 38 s) at
+commit `a2bc917` with four cores, as it had at `c212479`, `58f642c`, `2c5a980`, `4f62d2b`, `a40bf58`, `3576de6`,
 `a5ec4cf` (with one core), `5354b25`, `7096c2a` and `daebc0c`.
 
 The closure work went class by class, at the causes, in runs 11 to 13d
