@@ -152,6 +152,324 @@ SRAM timing and power           The register file has a typical view only, so ev
                                 rests on it is an estimate.
 =============================== ================================================================
 
+Build, closure and own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clean build
+^^^^^^^^^^^^^^^
+
+The release's ``make signoff`` ran in a fresh clone
+(``runs/make_signoff_clean_r2.rst``). It built both levels from the
+sources in one run of 5 h 43 min on this machine, with the partition's
+detailed routing (2 h 16 min) on its critical path. The time of each step
+is given in ``runs/make_signoff_clean_r2_stages.rst``. The release's top
+(``top_clean_r2``) equals run 13h (``runs/top_r13g_eco.rst``) database
+for database. Its partition (``chan_clean_r2``) is run 13's but for 21
+flops that the committed ECO swaps for hold, with the same views and
+sign-off figures.
+
+``make signoff`` exits with status 2 while the port check and flat timing
+fail. Both sign-off verdicts and the hand-off are made before it exits.
+
+A fresh clone passed CI (``.ci/run``, empty ``HOME``, 14 checks, 28 min
+38 s) at commit ``a2bc917`` with four cores, as it had at ``c212479``,
+``58f642c``, ``2c5a980``, ``4f62d2b``, ``a40bf58``, ``3576de6``,
+``a5ec4cf`` (with one core), ``5354b25``, ``7096c2a`` and ``daebc0c``.
+
+The top's mutation check passes. Its one survivor (``rtl/top/bod_top.sv``,
+line 182, ``u_freq.host_idle`` stuck at 1) has no effect at the ports, as
+a port-level check of reads across the clock switch and a stress run
+showed (``runs/mutants.rst``).
+
+RTL freeze
+^^^^^^^^^^
+
+The RTL is frozen at commit ``4557f84``. From then on an RTL change needs a
+reason from a report, a review or a failing test. The frozen sources
+synthesize to 40,979 cells and 7,315 um2 for ``bod_chan``, and 19,434 cells
+and 2,954 um2 for ``bod_top`` besides its four partitions and eight register
+files (standard cells only, before scan, tree and repair). Coverage at
+freeze is 100% of lines and 99.3% of branches for ``bod_chan`` and 99.8%
+and 99.2% for ``bod_top``, from the sign-off coverage check.
+
+Layout pictures
+^^^^^^^^^^^^^^^
+
+The picture in the README is the finished top of run ``top_route_r13h``,
+whose database the release's top equals, with its standard cells coloured
+by unit. It shows the four partitions along the south edge, the DFI
+slices under them, and the eight SRAMs in four face-to-face pairs in the
+strip above, with the host interfaces, the accumulator, the return
+alignment and the reducer around them. ``runs/chan_r13_units.png`` is the
+partition of run 13 in the same colours (the release's partition has the
+same cells in the same places, 21 of them at another threshold), and
+``runs/congestion_r11.png`` holds both levels' congestion maps on the
+global routes of run 11. The pictures are made by
+``scripts/unit_picture.tcl`` and ``scripts/picture_row.py`` 
+(``make chan-units``, ``make top-units IMAGE_STAGE=6_final``).
+
+Closure by class of miss
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The closure work went class by class, at the causes, in runs 11 to 13d
+(``runs/chan_r11.rst``, ``runs/chan_r12.rst``, ``runs/chan_r13.rst``,
+``runs/top_r11.rst``, ``runs/top_r12.rst``, ``runs/top_r13.rst``,
+``runs/top_r13_eco.rst``). Later runs are listed under After release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - class of miss
+     - what runs 11 to 13d change
+     - state
+   * - core clock across the hierarchy
+     - the partitions' core pins on a matched trunk with a buffer beside each
+       pin, the SRAM clocks on leaf-level drivers, one shared balance chain
+       after the mux and a short one for the earlier branch, balanced on the
+       global routes; on the routed top the balancing chains take slower
+       thresholds until both branches reach 688 ps, since extraction put the
+       routed trees about 10% faster than the global routes
+     - met: top's registers 689.1 ps, skew 69.5 ps; flat over both levels
+       694.5 ps mean with 69.5 ps of skew (run 13d)
+   * - clock slew
+     - the top's leaves at 20 registers within 40 um; leaves over 75 ps at SS
+       split and their inputs repeated at the tree step and on the global
+       routes; clock sinks far from their leaf moved to a nearer one on the
+       routed top
+     - met: partition 50.9 ps, top 51.3 ps at TT (sign-off clocks passes at
+       both levels)
+   * - scan enable slew
+     - ``scan_en`` by region at both levels, each region halved until it holds
+       at most 64 pins; a scan hop's driver over the slew limit takes a faster
+       threshold
+     - met at both levels (sign-off electrical)
+   * - hold on scan hops, partition utilization
+     - chains ordered by clock leaf after the tree; the partition's die sized
+       for 62% at the outline goal
+     - partition run 13: 443 hold buffers at the tree step (6,567 in run 10),
+       57.87% routed (68.07% in run 10)
+   * - hold repair at the top
+     - the tree step repairs setup alone, and hold is repaired on the global
+       routes one corner a session, where each DFI slice's generated clock
+       takes its own corner's latency
+     - 2,841 hold buffers on the global routes (5,452 at run 12's tree step)
+       and 297 in the ECO; the routed top's 27,618 cells against 19,434
+       synthesized
+   * - partition slack
+     - repair on the global routes with the constraints read there; the lane
+       inputs take 170 ps of the cycle and 75 ps of held delay from the top;
+       the ECO swaps thresholds alone
+     - signed off: setup 0.8 ps, hold 2.0 ps (run 13)
+   * - top slack
+     - clock balance and hold by threshold swaps on the routed top (launching
+       and capturing registers too), then 297 hold buffers at FF with every
+       net routed again, the swap passes again, and a hold pass on the shift
+       constraints
+     - signed off: setup 0.16 ps, hold 0.10 ps (run 13d); setup 2.8 ps, hold
+       4.0 ps under the release bars (release 1.1, the databases of run 13h)
+   * - flat timing in every mode
+     - each partition's own exceptions carried per mode, registers behind
+       clock gates held open timed; the partitions' scan clock balanced in
+       shift to the top's registers; from run 13e 6 ps more hold margin at the
+       partitions' pins in the ECO; from run 13g SLVT delay cells on the host
+       input paths
+     - open: F setup -5.7 ps, FF hold -3.2 ps, shift FF hold -28.7 ps (run
+       13d); every register path and F at SS met, shift FF hold -20.0 ps at
+       the host write data inputs (run 13h)
+   * - port check at FF
+     - the PHYs' clocks at FF take the FF insertion of a library tree that
+       gives 700 and 420 ps at SS (502.1 and 300.7 ps, Aubisque-BOD interface,
+       section Port timing); from run 13e every output held to the PHYs' FF
+       edge and, from 13f, due at their SS edge in the ECO; from 13g the port
+       paths' delay cells SLVT and none at a port's load
+     - open: FF output hold -74.2 ps (host), about -40 ps (DFI) (run 13d); FF
+       hold met, F SS output setup -37.5 ps at one host output and -17.5 ps at
+       the DFI outputs, three outputs short in all (run 13h)
+   * - run time
+     - the top is placed, clocked and globally routed on the partition's
+       global-route views while the partition routes; ECO by threshold swaps,
+       and one routed pass that routes every net from its guides; the
+       partition's sign-off beside the top's ECO and the own checks beside the
+       top's sign-off
+     - met: ``make signoff`` from a clean checkout in 5 h 43 min (partition to
+       its views 3 h 23 min with detailed routing 2 h 16 min on ten threads;
+       top's detailed routing 1 h 21 min on five beside it; top's ECO 1 h 13
+       min with the routed pass 58 min on ten; top's sign-off 48 min; own
+       checks 1 h 0 min), ``runs/make_signoff_clean_r2.rst``
+
+Open items in detail
+^^^^^^^^^^^^^^^^^^^^
+
+The port check holds the host and DFI ports against PHY clocks with 700
+and 420 ps of insertion at SS and 502.1 and 300.7 ps at FF. On release
+1.1's databases output hold at FF is met at every host and DFI output in
+F and S (9.5 ps at the DFI outputs), and S meets at SS, as do the host
+inputs. In F at SS output setup is -37.5 ps at ``host_b_status[8]`` and
+-17.5 ps at the DFI outputs. The ECO's last pass at SS left three outputs
+short of the PHYs' SS edge (``host_b_status[8]`` -37.5 ps,
+``host_a_rd_tag[6]`` -0.1 ps, ``dfi2_wrdata[33]`` -16.5 ps). On release
+1.0's run 13d output hold at FF was -74.2 ps (host) and about -40 ps
+(DFI).
+
+The top's core tree gives 378 to 434 ps at FF for 689 to 746 ps at SS, a
+ratio of 0.52 to 0.63, where the model tree of buffers and wire gives
+0.72. Every output therefore needs hold delay at FF, which costs 1.6 to 2
+times as much at SS. ``host_b_status[8]`` is driven from ``u_host_a``
+across the die, with about 190 ps of repeated wire at SS on top of its
+hold delay, because synthesis merged the two interfaces' identical flops
+of status bits 8 and 9 into ``u_host_a``'s. In the synthesized netlist
+(``1_2_yosys.v``) ``host_b_status[8]`` and ``[9]`` are buffers of
+``host_a_status[8]`` and ``[9]``.
+
+The three attempts (runs 13e, 13f, and 13g with 13h) are recorded in
+``runs/top_r13e_eco.rst`` and ``runs/top_r13g_eco.rst``, and the
+release's top repeats run 13h.
+
+======== ============================================== ================ ================
+run      change in the ECO                              FF output hold   F SS output setup
+                                                        (host, DFI)      (host, DFI)
+======== ============================================== ================ ================
+13e      outputs held to the PHYs' FF edge              -3.8, -8.1 ps    -39.2, -15.7 ps
+13f      outputs also due at the PHYs' SS edge in the   met              -41.7, -20.5 ps
+         passes at SS (the delay cells came out RVT
+         at the ports' load)
+13g      the port paths' delay cells swapped to SLVT    met              -29.5, -17.6 ps
+         after each hold repair round, none at a
+         port's load, host inputs held 40 ps longer
+         at FF, which broke setup at the host inputs
+13h      the same swaps, host inputs held 10 ps         met              -37.5, -17.5 ps
+         longer at FF
+======== ============================================== ================ ================
+
+The next step is a core tree whose FF/SS ratio is the model's, with its
+delay in wire, at the clock tree step. The status flops of each interface
+should also be kept apart in synthesis, so that ``host_b_status`` is
+driven from ``u_host_b``'s side.
+
+Flat timing reads both levels' final netlists and SPEF in one session,
+with every driver annotated. On release 1.0's levels (runs 13d and 13)
+setup in F at SS was -5.7 ps (47 ``host_b`` input endpoints), hold in F
+and S at FF -3.2 ps (29 endpoints between the partitions' pins and the
+top's registers), and hold in shift at FF -28.7 ps (397 host input
+endpoints). On run 13h, whose figures the release's databases repeat,
+every register-to-register path meets in every mode and corner (setup
+2.8 ps in F at SS, hold 0.9 ps at FF), and so do the host inputs in F at
+SS. In shift at FF the host write data inputs miss hold by 20.0 ps at 447
+endpoints. The core tree over both levels is 693.7 ps mean with 68.4 ps
+of skew at SS in F, and the lane trees with their slices 397.0 to 397.5
+ps with 48.3 ps.
+
+The host write data inputs' budgets count from the flat mean of the
+clock. In shift at FF that is a partition lane register about 88 ps before
+the top's input registers, because the scan trunk to the partitions' lane
+trees is RVT (FF/SS about 0.55) and the top's core tree about 0.65. In F
+at SS the flat reference is 5 ps later than the top's. The 30 to 40 ps of
+extra hold delay at FF that shift needs costs about twice that at SS in F
+with delay cells of any threshold (run 13g met shift at the host inputs
+and missed setup by 49.1 ps at 97 of them in F at SS).
+
+The three attempts (runs 13c with 13d, 13e with 13f, and 13g with 13h)
+are recorded in ``runs/top_r13_eco.rst``,
+``runs/top_r13e_eco.rst`` and ``runs/top_r13g_eco.rst``.
+
+============ ======================================================
+runs         change
+============ ======================================================
+13c and 13d  scan clock balanced in shift at SS, hold margins
+13e and 13f  6 ps more hold margin at the partitions' pins, which
+             met every register path
+13g and 13h  SLVT delay cells on the host input paths, with 40 and
+             10 ps more input hold at FF
+============ ======================================================
+
+The next step is the scan trunk to the partitions' lane trees built with
+the core tree's FF/SS ratio, at the clock tree step.
+
+What the own checks measure
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These checks measure what ``signoff run`` does not. Each has been seen to
+fail on a bad input, as the last column says. They stand beside the
+sign-off and are not part of it. ``scripts/own_checks.sh`` runs them in
+three lanes side by side, and the proof alone after them.
+
+In release 1.1, 13 of the 15 checks pass (the clock trees count once for
+each level and mode). These are the clock trees of both levels in F, S and
+shift (the top's core registers 688.8 ps mean with 68.4 ps of skew, DFI
+slices 411.6 to 415.3 ps), the final layout, the scan shift of all 35
+chains through both final netlists, the four-state reset, the switching
+simulation on the sources and on the final netlists with SDF, and the
+proof of the core mux's select rules. The port check and flat timing
+miss.
+
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 44 22
+
+   * - check
+     - script
+     - what it measures
+     - fails on
+   * - clock trees
+     - ``scripts/clock_tree_check.sh``
+     - insertion (in F and S, where the PHYs' clocks run) and skew from each
+       clock's input pin to every register, each level, corner and mode; clock
+       slew at every tree pin
+     - ``tests/cases/clock_bad``
+   * - port insertion
+     - ``scripts/clock_port_check.sh``
+     - host and DFI ports against external clocks with 700 ps or 420 ps of
+       latency at SS, and at FF the FF insertion of a library tree that gives
+       those figures at SS (``scripts/phy_tree_latency.tcl``)
+     - ``--trial``, and a clock RC file without a clock line
+   * - flat timing
+     - ``scripts/flat_timing.sh``
+     - both levels' final netlists and SPEF in one session, with each
+       partition's own exceptions per mode and the registers behind clock
+       gates held open timed, every mode at SS and FF; the flat clock trees in
+       F and S
+     - a missing SPEF, netlist or partition SDC
+   * - layout
+     - ``scripts/check_floorplan.py --final``
+     - partition utilization, channels, outline, SLVT share, pin sides, macro
+       orientation, chains
+     - ``tests/cases/final_bad`` in CI
+   * - floorplan and scan
+     - ``scripts/check_floorplan.py``
+     - the same on the placed partition and the top's floorplan, with chain
+       lengths and domains
+     - ``tests/cases/floorplan_bad`` in CI
+   * - scan shift
+     - ``scripts/scan_shift_sim.sh``, ``scripts/scan_shift_top.sh``
+     - a pattern through every chain of the final netlists, length and
+       inversion
+     - ``--bad`` (a cut chain)
+   * - four-state reset
+     - ``scripts/xcheck_sim.sh``
+     - no control output or clock root unknown after reset, in Icarus
+     - ``--bad``
+   * - switching
+     - ``scripts/switch_sim.sh``
+     - F to S to F under traffic: no mux output pulse under 450 ps, no data
+       lost
+     - ``--bad``
+   * - switching at gate level
+     - ``scripts/switch_gate_sim.sh`` (``make switch-gate``)
+     - the five clock muxes cut from the final netlists with their input
+       cones, SDF from both levels at SS and FF, 16 changes F to S and back in
+       Icarus: no mux output pulse under 450 ps. No traffic, so no data check:
+       Icarus cannot compile the bench, Verilator ignores delays, and the
+       whole netlist (241,275 cells) took over 6 GB in Icarus
+     - ``--bad`` (the S enable of one mux forced on, and an SDF with its OR
+       100 ps late)
+   * - mux select
+     - ``scripts/mux_select_proof.sh``
+     - the three rules under which the two exceptions inside one clock are
+       harmless, proved in SymbiYosys
+     - ``--bad``
+
 Release 1.0
 -----------
 
@@ -190,14 +508,19 @@ named in the sign-off column. The figures in the README and in
      - the flow of commit ``17f764c``, from synthesis through the swap ECO
        and the finish stage
      - SIGNOFF PASS at ``891b03d``
-     - SIGNOFF PASS under ``--release`` at ``12727b4`` (record compared, 22 of 22 figures within bounds)
+     - SIGNOFF PASS under ``--release`` at ``12727b4`` (record compared, 22 of
+       22 figures within bounds)
    * - ``bod_top``
      - ``top_route_r13d``
      - the flow of commit ``174b9ff`` through detailed routing (run 13b,
        on the views of ``chan_route_r13``), then the ECO of commit
        ``e65e55d`` (``make top-eco``) and the finish stage
      - SIGNOFF PASS at ``12727b4``, 29 checks passed
-     - SIGNOFF PASS under ``--release`` at ``12727b4`` (30 checks passed, record compared, 22 of 22 figures within bounds)
+     - SIGNOFF PASS under ``--release`` at ``12727b4`` (30 checks passed,
+       record compared, 22 of 22 figures within bounds)
+
+The sign-off lines under the release bars are in
+``runs/chan_route_r13_release.txt`` and ``runs/top_route_r13d_release.txt``.
 
 The top's ECO is written in the Makefile (``make top-eco``) as the
 sequence of passes that made this database from run 13b's routed top
