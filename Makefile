@@ -40,7 +40,7 @@ STAGES = synth floorplan place cts grt route
 
 .PHONY: all chan top FORCE ci model signoff signoff-chan signoff-top signoff-own own-checks handoff switch-gate clean
 .PHONY: $(addprefix chan-,$(STAGES) eco finish abstract cells timing image units out)
-.PHONY: $(addprefix top-,$(STAGES) eco finish cells timing image units out)
+.PHONY: $(addprefix top-,$(STAGES) eco finish cells timing clock-ratio grt-parasitics image units out)
 
 all: top-finish
 
@@ -164,6 +164,7 @@ chan-image:
 PYTHON_EXE ?= python3
 CHAN_REPORTS = $(BUILD_DIR)/bod_chan/reports/asap7/bod_chan/base
 TOP_REPORTS = $(BUILD_DIR)/bod_top/reports/asap7/bod_top/base
+TOP_LOGS = $(BUILD_DIR)/bod_top/logs/asap7/bod_top/base
 UNITS = IMAGE_STAGE=$(IMAGE_STAGE) IMAGE_NAME=units_$(IMAGE_STAGE) RUN_SCRIPT=$(CURDIR)/scripts/unit_picture.tcl \
   RUN_LOG_NAME_STEM=units_$(IMAGE_STAGE) run
 chan-units:
@@ -303,6 +304,24 @@ top-cells:
 top-timing:
 	$(TOP) TIMING_STAGE=$(TIMING_STAGE) TIMING_SDC=$(CURDIR)/constraints/bod_top_$(MODE).sdc TIMING_CORNER=$(TIMING_CORNER) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)_$(MODE)$(TIMING_CORNER) run
+
+# Clock insertion at SS and FF, one corner a session, of a saved stage in
+# one mode, against the FF/SS ratio of the PHYs' model tree (502.1 / 700)
+CLOCK_RATIO_MODEL = 0.717
+CLOCK_RATIO = CLOCK_RATIO_STAGE=$(TIMING_STAGE) CLOCK_RATIO_SDC=$(CURDIR)/constraints/bod_top_$(MODE).sdc \
+  RUN_SCRIPT=$(CURDIR)/scripts/clock_ratio.tcl
+top-clock-ratio:
+	$(TOP) $(CLOCK_RATIO) CLOCK_RATIO_CORNER=slow RUN_LOG_NAME_STEM=clock_ratio_$(TIMING_STAGE)_$(MODE)_slow run
+	$(TOP) $(CLOCK_RATIO) CLOCK_RATIO_CORNER=fast RUN_LOG_NAME_STEM=clock_ratio_$(TIMING_STAGE)_$(MODE)_fast run
+	$(PYTHON_EXE) scripts/clock_ratio.py $(TOP_LOGS)/clock_ratio_$(TIMING_STAGE)_$(MODE)_slow.log \
+	  $(TOP_LOGS)/clock_ratio_$(TIMING_STAGE)_$(MODE)_fast.log $(CLOCK_RATIO_MODEL) \
+	  | tee $(TOP_REPORTS)/clock_ratio_$(TIMING_STAGE)_$(MODE).rst
+
+# Netlist and SPEF of the globally routed top, from the router's estimate,
+# so that flat timing and the port check can judge it before routing
+top-grt-parasitics:
+	$(TOP) GRT_PARASITICS_STAGE=5_1_grt_repaired RUN_SCRIPT=$(CURDIR)/scripts/grt_parasitics.tcl \
+	  RUN_LOG_NAME_STEM=grt_parasitics run
 
 top-image:
 	QT_QPA_PLATFORM=offscreen $(TOP) $(IMAGE)

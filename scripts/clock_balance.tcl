@@ -137,6 +137,70 @@ proc later_branch {measured clock} {
 # short (a full batch overshot by 64 ps in run top_cts_r11). A buffer that
 # would overshoot by more than half a step is left out, the first one
 # against a step of 10 ps.
+#
+# With ::balance_stage_wire set (um), the delay is built of stages of
+# ::balance_stage_buffer, each driving that much clock wire to the next, so
+# that it scales across corners as the PHYs' model tree does. Single
+# buffers at the loads take the last part of a stage.
+if {![info exists ::balance_stage_wire]} {
+  set ::balance_stage_wire 0
+}
+if {![info exists ::balance_stage_buffer]} {
+  set ::balance_stage_buffer BUFx12f_ASAP7_75t_SL
+}
+
+proc inside_block {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Stage sites alternate between the loads' side and a point the stage's
+# wire away, on the first of east, west, north and south that stays in the
+# core and off the macros. Each pair of stages moves two rows on.
+proc stage_sites {x y count} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set wire [ord::microns_to_dbu $::balance_stage_wire]
+  set row [ord::microns_to_dbu 0.54]
+  set x [ord::microns_to_dbu $x]
+  set y [ord::microns_to_dbu $y]
+  set way ""
+  foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+    set fx [expr {$x + $dx * $wire}]
+    set fy [expr {$y + $dy * $wire}]
+    if {$fx < [$core xMin] || $fx > [$core xMax] || $fy < [$core yMin] || $fy > [$core yMax]} continue
+    if {[inside_block $fx $fy]} continue
+    set way [list $dx $dy]
+    break
+  }
+  if {$way eq ""} {
+    utl::error FLW 961 "No room for a balancing stage of $::balance_stage_wire um at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])."
+  }
+  lassign $way dx dy
+  set step_x [expr {$dx == 0 ? 1 : 0}]
+  set step_y [expr {$dy == 0 ? 1 : 0}]
+  if {$y + $count * $row > [$core yMax]} {
+    set step_y [expr {-$step_y}]
+  }
+  if {$x + $count * $row > [$core xMax]} {
+    set step_x [expr {-$step_x}]
+  }
+  set sites {}
+  for {set k 0} {$k < $count} {incr k} {
+    set far [expr {$k % 2}]
+    set shift [expr {($k / 2) * $row}]
+    lappend sites [list [ord::dbu_to_microns [expr {$x + $far * $dx * $wire + $shift * $step_x}]] \
+                        [ord::dbu_to_microns [expr {$y + $far * $dy * $wire + $shift * $step_y}]]]
+  }
+  return $sites
+}
+
 proc delay_to {loads measured clock target {measure mean_arrival}} {
   set loads [get_pins $loads]
   set arrival [{*}$measure $measured $clock]
@@ -144,6 +208,29 @@ proc delay_to {loads measured clock target {measure mean_arrival}} {
   set xy [[sta::sta_to_db_pin $first] getAvgXY]
   set location [list [ord::dbu_to_microns [lindex $xy 1]] [ord::dbu_to_microns [lindex $xy 2]]]
   set added 0
+  set stages 0
+  set sites {}
+
+  # Stages while a whole one fits. The first one's reading also holds the
+  # sharper slew at the loads, so a stage counts at least as its delay at
+  # SS in a chain of its own, about 0.4 ps per um of M5 (40.1 ps at 100 um).
+  if {$::balance_stage_wire > 0} {
+    set sites [stage_sites {*}$location 80]
+    set step [expr {0.4 * $::balance_stage_wire}]
+    while {$target - $arrival > $step && $stages < 80} {
+      insert_buffer -buffer_cell $::balance_stage_buffer -load_pins $loads -location [lindex $sites $stages] \
+        -buffer_name clkbalance_${::balance_stage}$::balance_count -net_name clkbalance_net_${::balance_stage}$::balance_count
+      incr ::balance_count
+      incr stages
+      if {$::balance_parasitics ne ""} {
+        estimate_parasitics $::balance_parasitics
+      }
+      set previous $arrival
+      set arrival [{*}$measure $measured $clock]
+      set step [expr {max($step, $arrival - $previous)}]
+    }
+  }
+
   set batch 1
   set step 10.0
   while {$target - $arrival > max($step, 0.0) / 2 && $added < 60} {
@@ -161,8 +248,13 @@ proc delay_to {loads measured clock target {measure mean_arrival}} {
     set step [expr {($arrival - $previous) / $batch}]
     set batch [expr {$step > 0 ? max(1, int(($target - $arrival) / $step / 2)) : 1}]
   }
-  puts [format "Balance: %d buffers ahead of %s, mean arrival %.1f ps against %.1f ps" \
-    $added [get_full_name $first] $arrival $target]
+  if {$stages} {
+    puts [format "Balance: %d stages of %s with %.0f um and %d buffers ahead of %s, mean arrival %.1f ps against %.1f ps" \
+      $stages $::balance_stage_buffer $::balance_stage_wire $added [get_full_name $first] $arrival $target]
+  } else {
+    puts [format "Balance: %d buffers ahead of %s, mean arrival %.1f ps against %.1f ps" \
+      $added [get_full_name $first] $arrival $target]
+  }
 }
 
 # Latest mean arrival at a partition's core registers: its pin plus the

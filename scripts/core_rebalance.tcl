@@ -9,6 +9,7 @@
 source $::env(PROJECT_DIR)/scripts/clock_balance.tcl
 set ::balance_parasitics -global_routing
 set ::balance_stage grt_
+set ::balance_stage_wire 100
 estimate_parasitics -global_routing
 
 # The arrival helpers of the constraints. The constraints themselves are

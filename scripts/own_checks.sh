@@ -46,6 +46,11 @@ clock_lane() {
     done
 }
 layout_lane() {
+    # Ports and partition pins driven from their own unit
+    check port_owner_chan scripts/port_owner_check.py --results $chan --design bod_chan \
+        --report "$logs/port_owner_chan.tsv"
+    check port_owner_top scripts/port_owner_check.py --results $top --design bod_top --partition bod_chan \
+        --report "$logs/port_owner_top.tsv"
     # Simulations of the sources
     check xcheck scripts/xcheck_sim.sh
     check switch scripts/switch_sim.sh

@@ -285,6 +285,14 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins u_clk_mux.u_mu
 # tree step's hold repair then inserted 6,393 buffers (run top_cts_r11a).
 # The shared chain brings the later branch to its target, and the earlier
 # one gets a short chain of its own.
+#
+# The delay is built of the PHYs' model stage, a BUFx12f driving clock
+# wire to the next, so that the tree keeps the model's FF/SS ratio of
+# 0.72. The model's 20 um are at the platform's clock wire figure (51
+# ohm/um). On M5, where our trunks run, the same buffer needs 80 um of
+# wire a stage for that ratio, and 100 um (0.74 alone) makes up for the
+# mux and the leaves, which scale less.
+set ::balance_stage_wire 100
 set core_loads [concat $register_roots [get_pins core_trunk_root/A]]
 delay_to $core_loads [list $top_registers $core_latency] core_clk_f 685 later_branch
 delay_to $register_roots $top_registers core_clk_f 685
@@ -297,20 +305,40 @@ puts [format "Core balance: top registers %.1f ps, partition registers %.1f ps" 
 # chain came 42 ps later than on placement estimates, and core_clk_s's pair
 # read 708.4 ps against 700 ps (run top_grt_r12d), so the pairs aim 25 ps
 # under the registers' mean.
+set ::balance_stage_wire 0
 set core_mean [mean_arrival $top_registers core_clk_f]
 foreach branch {f s} {
   set enables [get_pins u_clk_mux.u_mux.enable_${branch}*/CLK]
   delay_to $enables $enables core_clk_$branch [expr {$core_mean - 25}]
 }
 
-# The partitions' scan_clk pins come to one arrival, that of the lane pins
-# or the latest of them if that is later, so that in shift each lane tree
-# and its DFI slice start as they do in F.
+# Scan clock to the partitions
+# In shift the top's registers take scan_clk through the core mux and the
+# core tree. The partitions' registers are brought to the same mean at SS
+# by stages ahead of the trunk, which all four share, and each pin then to
+# the latest. Built of the model's stage, the trunk keeps the core tree's
+# FF/SS ratio, and shift holds at FF as at SS.
+set ::balance_stage_wire 100
+set ::scan_latency [view_latency scan_clk]
 set scan_clock_pins [get_pins u_chan*/scan_clk]
-set scan_target [expr {max(405 - $lane_latency, [max_arrival $scan_clock_pins scan_clk])}]
+set scan_registers {}
+foreach pin [all_registers -clock_pins -clock scan_clk] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "bod_chan"} {
+    lappend scan_registers $pin
+  }
+}
+proc scan_partition_mean {pins clock} {
+  return [expr {[mean_arrival $pins $clock] + $::scan_latency}]
+}
+set scan_top [mean_arrival $scan_registers scan_clk]
+set scan_root [get_pins -of_objects [get_nets scan_clk] -filter "direction==input && full_name=~scan_trunk_*"]
+delay_to $scan_root $scan_clock_pins scan_clk $scan_top scan_partition_mean
+set scan_target [max_arrival $scan_clock_pins scan_clk]
 foreach pin $scan_clock_pins {
   delay_to $pin [list $pin] scan_clk $scan_target
 }
+puts [format "Scan balance: top registers %.1f ps, partition registers %.1f ps" \
+  [mean_arrival $scan_registers scan_clk] [scan_partition_mean $scan_clock_pins scan_clk]]
 
 foreach n {0 1 2 3} {
   set lane_pin [get_pins u_chan$n/lane_clk_f]

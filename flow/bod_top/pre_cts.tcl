@@ -3,11 +3,13 @@
 # Clock wires are estimated on M5, where the trunks run.
 set_wire_rc -clock -layer M5
 
-# Core clock mux in LVT, as in the partition
+# Core clock mux in SLVT
+# The mux stands ahead of every core register, and in LVT its FF/SS delay
+# ratio (0.53) held the core tree's under the PHYs' model tree's.
 foreach inst [get_cells -hierarchical u_clk_mux.u_mux.u_*] {
   set master [get_property $inst ref_name]
   if {[string match *_ASAP7_75t_R $master]} {
-    replace_cell $inst [string map {_75t_R _75t_L} $master]
+    replace_cell $inst [string map {_75t_R _75t_SL} $master]
   }
 }
 

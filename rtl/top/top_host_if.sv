@@ -89,6 +89,10 @@ module top_host_if #(
     end
 
     // Credits and status
+    // Each host interface keeps its own status and credit flops next to its
+    // ports. Bits 8 and 9 of the status are the same in both interfaces, and
+    // without the keep synthesis drives both ports from one flop.
+    (* keep *)
     always_ff @(posedge core_clk) begin
         if (top_reset) begin
             host_credit <= '0;

@@ -1,0 +1,106 @@
+Top run 14a: host status flops apart, clock trees against the PHYs' model
+===========================================================================
+
+Run 14a rebuilt the top from synthesis to the global routes on the
+partition views of release 1.1 (``chan_clean_r2``), with three changes:
+a keep on the host interface's credit and status flops, the core clock
+mux in SLVT, and balancing delay built of the PHYs' model stage (a
+``BUFx12f_ASAP7_75t_SL`` driving 100 um of clock wire to the next) in the
+core tree, the lane pins, the DFI slices and a shared chain ahead of the
+scan trunk. It was not routed. The figures below come from
+``make top-clock-ratio`` (``scripts/clock_ratio.tcl``, one corner a
+session) and ``scripts/port_owner_check.py``.
+
+Host status flops
+-----------------
+
+Synthesis had merged the two host interfaces' status bits 8 and 9, which
+are equal, into ``u_host_a``'s flops. The keep on the block that holds
+them leaves each interface its own flops (2 flops more, 6,338 against
+6,336). The new check reads the owner of every output port and partition
+pin from the flow's read of the sources and traces the synthesized
+netlist back through buffers and inverters to the register or named cell
+that drives it.
+
+============================ ============================================
+netlist                      result
+============================ ============================================
+release 1.1 top (745b228)    FAIL, ``host_b_status[8]`` and ``[9]`` driven
+                             by ``u_host_a.host_status[8]``, ``[9]``
+run 14a top                  PASS, 3,044 bits (2,950 registered, 28 from
+                             the partitions, 52 from inputs, 10 constant,
+                             4 from the core clock mux)
+release 1.1 partition        PASS, 541 bits (533 registered, 7 constant,
+                             ``lane_clk_io`` from the lane mux)
+============================ ============================================
+
+The first row is the check failing on a bad input. Equivalence of the new
+netlist was not run in this session.
+
+Clock trees before
+------------------
+
+On the routed top of release 1.1 (run 13h) every tree scales by less
+than the model's 0.717 from SS to FF (``runs/clock_ratio_r13h_r14a.txt``):
+
+================================= ======= ======= =====
+sinks, mode F                     SS ps   FF ps   FF/SS
+================================= ======= ======= =====
+top registers (core_clk_f)        689.1   419.9   0.609
+host output registers             689.0   420.2   0.610
+partition core registers          692.3   439.2   0.634
+DFI slice registers (lane0)       411.3   233.4   0.567
+partition lane registers (lane0)  402.8   243.3   0.604
+shift: top registers (scan_clk)   761.8   467.9   0.614
+shift: partition registers        741.4   431.4   0.582
+================================= ======= ======= =====
+
+The core path reads 97 ps at SS in the LVT mux (0.53), 420 ps in balancing
+buffers (BUFx4f at one spot, RVT to SLVT, 0.51 to 0.62) and 245 ps in the
+tree's SLVT buffers with their wire (0.68 to 0.78). The lane path spends
+146 ps of its 436 ps inside the partition (lane mux to ``lane_clk_io``,
+0.56).
+
+The stage
+---------
+
+A chain of the model's stage, timed alone in sta, gives the model's
+ratio only with the model's wire figure. On M5 the ratio follows the wire
+length and the load:
+
+=============================================== =========== =====
+stage                                           SS/FF ps    FF/SS
+=============================================== =========== =====
+model: BUFx12f, 20 um at 51 ohm/um, 4 loads     28.3/20.3   0.717
+BUFx12f, 20 um of M5, one load                  16.9/11.1   0.655
+BUFx12f, 60 um of M5                            26.9/18.7   0.694
+BUFx12f, 80 um of M5                            33.2/23.9   0.719
+BUFx12f, 100 um of M5                           40.1/29.9   0.743
+BUFx4f, no wire                                 13.7/8.5    0.618
+BUFx12f LVT, 100 um of M5                       46.7/32.3   0.692
+BUFx12f RVT, 100 um of M5                       58.9/37.4   0.635
+=============================================== =========== =====
+
+What went wrong at the global routes
+------------------------------------
+
+The tree step balanced the core tree to 685.9 ps on placement estimates
+(6 stages shared, 2 ahead of the top's tree). On the global routes a
+100 um stage read 66 ps at SS with 28 fF of load instead of 40 ps, and
+the top's registers came to 894.8 ps. The global-route balance then took
+the last three buffers of the shared chain and both stages ahead of the
+top's tree out, so that the last stage drove the top's tree root over the
+whole distance (200.7 fF, 547 ps into ``clkbuf_0_core_clk``), and the
+registers ended at 1,131 ps (FF/SS 0.81, no result). The balance on the
+routes must keep a driver at each branch's loads and take stages out in
+pairs, and the tree step needs the stage's delay on the routes rather
+than on placement estimates. The lanes cannot take stages at all: of
+their 405 ps only about 85 ps lie between the port and the partition pin,
+so their ratio is set inside the partition.
+
+Not done
+--------
+
+Run 14a was not routed, and the port check and flat timing were not run
+on it. A second tree step with the lane chains limited to single buffers
+was still running when this record was written.

@@ -72,6 +72,12 @@ releases, section Release 1.1):
 - The port check, with `host_b_status[8]` at -37.5 ps in F at SS (pending).
 - Flat timing, with hold at -20.0 ps in shift at FF at 447 endpoints (pending).
 - SRAM timing and power, which are estimates on a typical-only view.
+- The sources after release 1.1 keep each host interface's status flops
+  apart (the new port owner check passes on the synthesized top) and build
+  the top's clock balancing from the PHYs' model stage. That flow reached
+  the global routes once (run 14a, `runs/top_grt_r14a.rst`) with its core
+  tree far late, so `make signoff` at the head of `main` is not judged yet;
+  release 1.1 builds from commit `745b228`.
 
 ## Tools
 
