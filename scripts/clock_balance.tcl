@@ -153,7 +153,8 @@ proc inside_block {x y} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+    set edge [ord::microns_to_dbu 1.0]
+    if {$x > [$box xMin] + $edge && $x < [$box xMax] - $edge && $y > [$box yMin] + $edge && $y < [$box yMax] - $edge} {
       return 1
     }
   }
@@ -328,14 +329,40 @@ proc core_means {registers pins latency} {
 proc shorten_chain {name chain excess} {
   if {![llength $chain]} return
   set step [chain_step $chain]
-  set count [expr {min([llength $chain], int(round($excess / $step)))}]
-  if {$count > 0} {
-    puts [format "Core balance: %d of the %s chain's %d buffers removed, %.1f ps each" \
-      $count $name [llength $chain] $step]
-    remove_buffers {*}[lrange $chain end-[expr {$count - 1}] end]
-    if {$::balance_parasitics ne ""} {
-      estimate_parasitics $::balance_parasitics
+  set stages [lmap buffer $chain {expr {[string match $::balance_stage_buffer [[[ord::get_db_block] findInst $buffer] getMaster] getName]] ? $buffer : [continue]}}]
+  if {![llength $stages]} {
+    set count [expr {min([llength $chain], int(round($excess / $step)))}]
+    if {$count > 0} {
+      puts [format "Core balance: %d of the %s chain's %d buffers removed, %.1f ps each" \
+        $count $name [llength $chain] $step]
+      remove_buffers {*}[lrange $chain end-[expr {$count - 1}] end]
     }
+  } else {
+    # Stages go in adjacent pairs after the first, so that the wire between
+    # the stages left on either side stays one stage long, and the last
+    # stage stays to drive the branch. Single buffers at the loads go first.
+    set singles [lmap buffer $chain {expr {$buffer in $stages ? [continue] : $buffer}}]
+    set removed {}
+    while {$excess > $step / 2 && [llength $singles]} {
+      lappend removed [lindex $singles end]
+      set singles [lrange $singles 0 end-1]
+      set excess [expr {$excess - $step}]
+    }
+    set pair [expr {2 * [chain_step $stages]}]
+    set index 1
+    while {$excess > $pair / 2 && $index + 2 < [llength $stages]} {
+      lappend removed [lindex $stages $index] [lindex $stages $index+1]
+      incr index 2
+      set excess [expr {$excess - $pair}]
+    }
+    puts [format "Core balance: %d of the %s chain's %d buffers removed (%d stages, pairs of %.1f ps)" \
+      [llength $removed] $name [llength $chain] [expr {$index - 1}] $pair]
+    if {[llength $removed]} {
+      remove_buffers {*}$removed
+    }
+  }
+  if {$::balance_parasitics ne ""} {
+    estimate_parasitics $::balance_parasitics
   }
 }
 

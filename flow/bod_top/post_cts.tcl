@@ -330,10 +330,13 @@ foreach pin [all_registers -clock_pins -clock scan_clk] {
 proc scan_partition_mean {pins clock} {
   return [expr {[mean_arrival $pins $clock] + $::scan_latency}]
 }
+proc scan_partition_latest {pins clock} {
+  return [expr {[max_arrival $pins $clock] + $::scan_latency}]
+}
 set scan_top [mean_arrival $scan_registers scan_clk]
 set scan_root [get_pins -of_objects [get_nets scan_clk] -filter "direction==input && full_name=~scan_trunk_*"]
-delay_to $scan_root $scan_clock_pins scan_clk $scan_top scan_partition_mean
-set scan_target [max_arrival $scan_clock_pins scan_clk]
+delay_to $scan_root $scan_clock_pins scan_clk $scan_top scan_partition_latest
+set scan_target [expr {$scan_top - $::scan_latency}]
 foreach pin $scan_clock_pins {
   delay_to $pin [list $pin] scan_clk $scan_target
 }
