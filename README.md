@@ -106,7 +106,7 @@ The test command, which CI runs, is `make ci`.
 
 `build/` is where every result goes. On a working machine it is a link to a
 folder under `/var/cache`. A fresh clone passed CI (`.ci/run`, empty `HOME`,
-14 checks, 28 min 38 s) at commit `a2bc917` with four cores.
+14 checks, 23 min 33 s) at commit `7515293` with four cores.
 
 ## Documents
 
