@@ -1,5 +1,5 @@
-Top run 14a: host status flops apart, clock trees against the PHYs' model
-===========================================================================
+Top runs 14a and 14b: host status flops apart, clock trees against the PHYs' model
+===================================================================================
 
 Run 14a rebuilt the top from synthesis to the global routes on the
 partition views of release 1.1 (``chan_clean_r2``), with three changes:
@@ -41,7 +41,7 @@ Clock trees before
 ------------------
 
 On the routed top of release 1.1 (run 13h) every tree scales by less
-than the model's 0.717 from SS to FF (``runs/clock_ratio_r13h_r14a.txt``):
+than the model's 0.717 from SS to FF (``runs/clock_ratio_r13h_r14.txt``):
 
 ================================= ======= ======= =====
 sinks, mode F                     SS ps   FF ps   FF/SS
@@ -98,9 +98,47 @@ than on placement estimates. The lanes cannot take stages at all: of
 their 405 ps only about 85 ps lie between the port and the partition pin,
 so their ratio is set inside the partition.
 
+Run 14b
+-------
+
+Run 14b repeated the tree step and the global routes with the fixes of
+commit ``c3c65b3``: the global-route balance takes stages out in adjacent
+pairs and keeps the last stage at each branch's loads, the shared scan
+chain brings the latest partition pin to the top's registers and each pin
+is then topped up, and stage sites may lie on a partition's edge, where
+the DFI slices' roots are. The lane pins take single buffers (about 85 ps
+from port to pin), and each slice two stages. The global routes read the
+top's registers at 672.6 ps before the balance there and 686.1 ps after.
+The repair on the global routes left setup at -0.2 ps at SS and hold at
+1.8 ps (SS) and 2.0 ps (FF).
+
+===================================== ======= ======= ===== ===== ========
+sinks, global routes of run 14b       SS ps   FF ps   14b   13h   model
+===================================== ======= ======= ===== ===== ========
+top registers, F                      685.9   476.0   0.694 0.609 0.717
+host output registers, F              689.9   479.9   0.696 0.610 0.717
+partition core registers, F           682.6   472.9   0.693 0.634 0.717
+DFI slice registers, F (lane0)        416.6   260.2   0.625 0.567 0.717
+partition lane registers, F (lane0)   402.9   252.1   0.626 0.604 0.717
+shift: top registers                  832.2   566.1   0.680 0.614
+shift: partition registers            849.1   564.5   0.665 0.582
+===================================== ======= ======= ===== ===== ========
+
+The 13h column is the routed top of release 1.1, so the two columns
+differ in parasitics as well. The core tree and the host output
+registers come within 0.03 of the model's ratio on the global routes.
+The lane trees do not, because their ratio is set inside the partition
+(lane mux and lane tree). In shift the partitions' registers now read
+1.6 ps before the top's at FF, against 36 ps before them on the routed
+top of release 1.1, and 17 ps after them at SS, where the pins were
+topped up past the target by up to 35 ps.
+
 Not done
 --------
 
-Run 14a was not routed, and the port check and flat timing were not run
-on it. A second tree step with the lane chains limited to single buffers
-was still running when this record was written.
+Run 14b was not routed, so neither the extraction's effect on the long
+stages nor the ECO's clock pass, which still swaps balancing buffers to
+slower thresholds, has been seen. The port check and flat timing were not
+run on the global routes (``make top-grt-parasitics`` gives their
+netlist and SPEF), equivalence was not run on the new synthesized
+netlist, and the partition's lane clock path is unchanged.

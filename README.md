@@ -74,10 +74,12 @@ releases, section Release 1.1):
 - SRAM timing and power, which are estimates on a typical-only view.
 - The sources after release 1.1 keep each host interface's status flops
   apart (the new port owner check passes on the synthesized top) and build
-  the top's clock balancing from the PHYs' model stage. That flow reached
-  the global routes once (run 14a, `runs/top_grt_r14a.rst`) with its core
-  tree far late, so `make signoff` at the head of `main` is not judged yet;
-  release 1.1 builds from commit `745b228`.
+  the top's clock balancing from the PHYs' model stage. On the global
+  routes of run 14b (`runs/top_grt_r14.rst`) the core tree scales by 0.694
+  from SS to FF against the model's 0.717 (0.609 on release 1.1), the lane
+  trees by 0.625, and the partitions' scan clock in shift tracks the top's
+  registers at FF. That top is not routed, so `make signoff` at the head of
+  `main` is not judged yet; release 1.1 builds from commit `745b228`.
 
 ## Tools
 
