@@ -133,12 +133,32 @@ The lane trees do not, because their ratio is set inside the partition
 top of release 1.1, and 17 ps after them at SS, where the pins were
 topped up past the target by up to 35 ps.
 
+The port check ran on the global routes of run 14b (``make
+top-grt-parasitics``, then ``scripts/clock_port_check.sh`` with that
+netlist and SPEF and the release partition's routed netlist and SPEF).
+It fails, as it must, on the parasitics: 205 warnings on pins the
+estimate's SPEF names (``core_trunk_pin_2:1`` and others) and 6 drivers
+partially annotated, so its figures are indicative only. Before any
+output hold delay, which the ECO adds on the routed top, they read:
+
+=================== ============== ============== =========================
+outputs             F, SS setup    F, FF hold     F, FF hold, run 13d routed
+=================== ============== ============== =========================
+host                met            -19.4 ps       -74.2 ps
+DFI                 met            -18.6 to       -39.5 to -41.8 ps
+                                   -29.0 ps
+=================== ============== ============== =========================
+
+In S the figures are within 1 ps of these. The host outputs now need
+about a quarter of the hold delay at FF that the routed top of run
+13d (whose ECO did not yet hold the outputs to the PHYs' edge) needed, and
+every output meets setup at SS with that delay still to come.
+
 Not done
 --------
 
 Run 14b was not routed, so neither the extraction's effect on the long
 stages nor the ECO's clock pass, which still swaps balancing buffers to
-slower thresholds, has been seen. The port check and flat timing were not
-run on the global routes (``make top-grt-parasitics`` gives their
-netlist and SPEF), equivalence was not run on the new synthesized
+slower thresholds, has been seen. Flat timing was not run on the global
+routes, equivalence was not run on the new synthesized
 netlist, and the partition's lane clock path is unchanged.
