@@ -154,11 +154,22 @@ about a quarter of the hold delay at FF that the routed top of run
 13d (whose ECO did not yet hold the outputs to the PHYs' edge) needed, and
 every output meets setup at SS with that delay still to come.
 
+Flat timing in shift on the same global routes (``scripts/flat_timing.sh
+--mode shift``, failing on the same partial annotation) met setup (115.3
+ps at SS) and missed hold at 350 endpoints at SS (-28.7 ps) and 1,823 at
+FF (-43.3 ps), every worst one a path from a partition's return FIFO to
+the top's return alignment or host read data registers. The flat scan
+tree spread over 159.4 ps at SS (mean 791.4 ps) and 144.0 ps at FF (mean
+533.3 ps): the per-pin top-up left some partitions up to 35 ps after the
+top's registers. No hold repair across the hierarchy in shift had run yet
+(the ECO's shift pass does it on the routed top), and the host input
+paths were not among the worst.
+
 Not done
 --------
 
 Run 14b was not routed, so neither the extraction's effect on the long
 stages nor the ECO's clock pass, which still swaps balancing buffers to
-slower thresholds, has been seen. Flat timing was not run on the global
-routes, equivalence was not run on the new synthesized
+slower thresholds, has been seen. Flat timing in F and S was not run on
+the global routes, equivalence was not run on the new synthesized
 netlist, and the partition's lane clock path is unchanged.
