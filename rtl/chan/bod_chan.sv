@@ -301,6 +301,7 @@ module bod_chan #(
 
   chan_sched u_sched (
     .lane_clk            (lane_clk),
+    .lane_reset          (lane_reset),
     .lane_halt           (lane_halt),
     .ccd_l               (ccd_l),
     .ccd_s               (ccd_s),

@@ -5,6 +5,7 @@
 // compare, so that the issue decision is a few gates deep.
 module chan_sched (
   input  logic         lane_clk,
+  input  logic         lane_reset,
   input  logic         lane_halt,
 
   // spacing of the selected mode
@@ -282,11 +283,13 @@ module chan_sched (
   end
 
   // write data beats
+  // A halt stops new bursts but lets the beats of an issued COMPUTE finish,
+  // because its command has already reached the DFI.
   logic [1:0]  beats_left;
   logic [47:0] operand_rest;
 
   always_ff @(posedge lane_clk) begin
-    if (lane_halt) begin
+    if (lane_reset) begin
       iss_data_en <= 1'b0;
       beats_left <= 2'd0;
     end else if (take_compute) begin

@@ -81,6 +81,7 @@ module bod_top (
     logic               core_clk;
     logic               mux_rst_n;
     logic               top_reset;
+    logic               cmd_block;
     logic [3:0]         chan_reset;
     logic               sel;
     logic               core_sel_done;
@@ -89,6 +90,7 @@ module bod_top (
     // Frequency change
     logic [3:0]         drain_req;
     logic [3:0]         drained;
+    logic [3:0]         drain_answered;
     logic               host_block;
     logic               host_idle_a;
     logic               host_idle_b;
@@ -152,6 +154,7 @@ module bod_top (
         .core_clk   (core_clk),
         .core_rst_n (core_rst_n),
         .mux_rst_n  (mux_rst_n),
+        .cmd_block  (cmd_block),
         .top_reset  (top_reset),
         .chan_reset (chan_reset)
     );
@@ -177,6 +180,7 @@ module bod_top (
         .busy          (busy),
         .drained       (drained),
         .drain_req     (drain_req),
+        .answered      (drain_answered),
         .clk_sel_done  (clk_sel_done),
         .accum_idle    (accum_idle),
         .host_idle     (host_idle_a && host_idle_b),
@@ -190,6 +194,7 @@ module bod_top (
     ) u_host_a (
         .core_clk             (core_clk),
         .top_reset            (top_reset),
+        .cmd_block            (cmd_block),
         .host_cmd_valid       (host_a_cmd_valid),
         .host_cmd             (host_a_cmd),
         .host_wr_data         (host_a_wr_data),
@@ -230,6 +235,7 @@ module bod_top (
     ) u_host_b (
         .core_clk             (core_clk),
         .top_reset            (top_reset),
+        .cmd_block            (cmd_block),
         .host_cmd_valid       (host_b_cmd_valid),
         .host_cmd             (host_b_cmd),
         .host_wr_data         (host_b_wr_data),
@@ -268,6 +274,7 @@ module bod_top (
         .core_clk             (core_clk),
         .top_reset            (top_reset),
         .chan_busy            (busy),
+        .drain_answered       (drain_answered),
         .psum_new             (psum_new),
         .psum_pop             (psum_pop),
         .psum_valid           (psum_valid),

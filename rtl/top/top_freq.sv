@@ -18,6 +18,7 @@ module top_freq (
     input  logic [3:0] busy,
     input  logic [3:0] drained,
     output logic [3:0] drain_req,
+    output logic [3:0] answered,
     input  logic [3:0] clk_sel_done,
 
     // Top
@@ -42,7 +43,6 @@ module top_freq (
     logic [4:0] wait_count;
     logic [15:0] reset_age;
     logic [3:0] requested;
-    logic [3:0] answered;
     logic [3:0] drained_level;
     logic       drain_done;
     logic       switch_done;

@@ -9,6 +9,7 @@ module top_host_if #(
 ) (
     input  logic         core_clk,
     input  logic         top_reset,
+    input  logic         cmd_block,
 
     // Host pins
     input  logic [1:0]   host_cmd_valid,
@@ -61,8 +62,10 @@ module top_host_if #(
     logic [1:0]   read_due;
 
     // Input registers
+    // The distributed reset arrives three edges after core_rst_n falls, so the
+    // valids are also cleared by the synchronizer, which rises with the pin.
     always_ff @(posedge core_clk) begin
-        if (top_reset) begin
+        if (top_reset || cmd_block) begin
             cmd_valid_in <= '0;
         end else begin
             cmd_valid_in <= host_cmd_valid;
@@ -76,7 +79,7 @@ module top_host_if #(
 
     // Command gating and outputs to the partitions
     always_ff @(posedge core_clk) begin
-        if (top_reset) begin
+        if (top_reset || cmd_block) begin
             core_wr_valid <= '0;
         end else begin
             core_wr_valid <= cmd_valid_in & ~core_busy & ~{2{host_block}};

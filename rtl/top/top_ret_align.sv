@@ -3,11 +3,14 @@
 // operation all four FIFOs are popped together and the T0 entries must agree in
 // kind, group and sequence tag. A lane reset or a disagreement starts the discard
 // state, in which each FIFO is popped on its own and emptied up to its next
-// RESYNC, and the four RESYNCs then enter T0 together.
+// RESYNC, and the four RESYNCs then enter T0 together. During a frequency
+// change, held RESYNCs whose partners can no longer come are dropped, so that
+// every FIFO empties.
 module top_ret_align (
     input  logic                  core_clk,
     input  logic                  top_reset,
     input  logic [3:0]            chan_busy,
+    input  logic [3:0]            drain_answered,
     input  logic [3:0][2:0]       psum_new,
     output logic [3:0]            psum_pop,
     input  logic [3:0]            psum_valid,
@@ -74,6 +77,7 @@ module top_ret_align (
     logic [3:0]       hold_older;
     logic [3:0]       hold_drop;
     logic             hold_release;
+    logic             hold_abandon;
     logic             joint_release;
     logic             load_arrivals;
 
@@ -179,8 +183,14 @@ module top_ret_align (
     assign hold_drop = hold_older & {4{&hold}};
     assign hold_release = discard_mode && (&hold) && !(|hold_older) && !(|chan_busy);
 
+    // A rank that has answered a drain entry has handed over every entry, and
+    // the host sends nothing more until freq_ack. Once every rank without a
+    // held RESYNC has answered, the held ones can no longer pair, so they are
+    // dropped and their FIFOs emptied, or the drain would never end.
+    assign hold_abandon = discard_mode && (|hold) && !(&hold) && (&(hold | drain_answered));
+
     always_ff @(posedge core_clk) begin
-        if (top_reset || busy_rise || hold_release) begin
+        if (top_reset || busy_rise || hold_release || hold_abandon) begin
             hold <= '0;
         end else begin
             hold <= (hold & ~hold_drop) | hold_set;

@@ -2,11 +2,13 @@
 // The synchronized reset is held for 32 more core cycles so that the core mux
 // settles on the selected set point before any logic runs. Two register stages
 // then carry it to the top and the four partitions, which all leave reset in
-// the same cycle. The core mux itself sees the raw pin.
+// the same cycle. The core mux itself sees the raw pin, and the host command
+// inputs see the synchronizer, so that no command is taken once the pin falls.
 module top_rst (
     input  logic       core_clk,
     input  logic       core_rst_n,
     output logic       mux_rst_n,
+    output logic       cmd_block,
     output logic       top_reset,
     output logic [3:0] chan_reset
 );
@@ -24,6 +26,8 @@ module top_rst (
         .arst_n (core_rst_n),
         .rst    (sync_reset)
     );
+
+    assign cmd_block = sync_reset;
 
     // Release extension
     always_ff @(posedge core_clk) begin

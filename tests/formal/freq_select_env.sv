@@ -29,6 +29,7 @@ module freq_select_env (
         .core_clk   (core_clk),
         .core_rst_n (core_rst_n),
         .mux_rst_n  (mux_rst_n),
+        .cmd_block  (),
         .top_reset  (top_reset),
         .chan_reset (chan_reset)
     );
@@ -43,6 +44,7 @@ module freq_select_env (
         .busy          (busy),
         .drained       (drained),
         .drain_req     (drain_req),
+        .answered      (),
         .clk_sel_done  (clk_sel_done),
         .accum_idle    (accum_idle),
         .host_idle     (host_idle),
