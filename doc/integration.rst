@@ -459,8 +459,8 @@ Frequency change:
 1. The host stops sending at a point where every rank has been sent the
    same compute-ordered commands.
 2. It raises ``freq_req`` with ``freq_sel`` (0 for F, 1 for S) and holds
-   both until ``freq_ack`` rises. The block ignores every command from the
-   rise of ``freq_req`` to the fall of ``freq_ack``.
+   both until ``freq_ack`` rises. The host sends no command from the rise
+   of ``freq_req`` to the fall of ``freq_ack``.
 3. The host PHY and every DRAM PHY keep both of their set points running
    throughout.
 4. The block drains every rank, switches the core mux and all four lane

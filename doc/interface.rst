@@ -109,15 +109,22 @@ normal traffic and compute on one rank            compute-ordered commands keep 
                                                   between a normal and a compute command is free
 MAP_WR, MAP_RD or SPACING behind queued work      applies only to commands sent after it; earlier
                                                   commands complete with the old setting
-commands to a busy rank                           ignored, and no credit is returned for them
-commands between ``freq_req`` rising and          not allowed; the block ignores them
+commands to a busy rank                           not allowed (the host holds no credit for them); one
+                                                  that crosses the rise of busy is ignored and returns
+                                                  no credit
+commands between ``freq_req`` rising and          not allowed
 ``freq_ack`` falling
 lane reset N in mid-traffic                       rank N drops its queues and returns; every other rank's
                                                   partial sums are dropped until the host's RESYNC
                                                   reaches all four; normal reads of other ranks return
 core reset in mid-traffic                         every rank drops its queues, returns and credits; the
-                                                  accumulator contents are undefined until cleared
-lane reset during a frequency change              the change waits for the rank's flush and completes
+                                                  accumulator contents are undefined until cleared;
+                                                  commands sampled after ``core_rst_n`` falls are
+                                                  ignored; a MAP_WR, MAP_RD or SPACING still queued may
+                                                  or may not take effect, so the host sends it again
+lane reset during a frequency change              the change completes; a rank reset before the muxes
+                                                  switch is drained again after its flush, and a rank
+                                                  reset later may still be busy when ``freq_ack`` rises
 core reset during a frequency change              the block leaves reset in the mode of ``freq_sel``
 ================================================ =========================================================
 

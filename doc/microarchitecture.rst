@@ -57,22 +57,30 @@ clk_sel_done              1     out     set point the lane mux passes, core doma
 core_wr_valid             1     in      command write
 core_wr_cmd               32    in      command word
 core_wr_data              160   in      command data
-core_drain_req            1     in      one-cycle request to insert a drain entry
+core_drain_req            1     in      one-cycle request to insert a drain entry; the top
+                                        keeps at most one drain entry outstanding
 core_busy                 1     out     rank in reset or flushing
 core_credit_wr            2     out     write FIFO credits returned this cycle
 core_credit_bg            8     out     bank-group credits returned this cycle
 core_drained              1     out     toggles when a drain entry is answered
 core_unexpected           1     out     sticky unexpected-return bit
 core_psum_new             3     out     partial-sum entries newly visible this cycle
-core_psum_pop             1     in      pop one partial-sum entry
+core_psum_pop             1     in      pop one partial-sum entry; the top pops only an
+                                        entry that ``core_psum_new`` has shown, none while
+                                        ``core_busy`` is high, and clears its count when
+                                        ``core_busy`` rises
 core_psum_valid           1     out     popped entry, three cycles after the pop
 core_psum_kind            2     out     0 partial, 1 readback, 2 clear, 3 resync
 core_psum_group           9     out     accumulator group
 core_psum_seq             8     out     sequence tag
-core_psum_ecc             2     out     bit 0 corrected, bit 1 uncorrectable
+core_psum_ecc             2     out     bit 0 if any of the four words was corrected, bit 1
+                                        if any was uncorrectable; both may be set
 core_psum_data            128   out     four INT32, entry 0 in bits 31:0
 core_rd_new               3     out     read entries newly visible this cycle
-core_rd_pop               1     in      pop one read entry
+core_rd_pop               1     in      pop one read entry; the top pops only an entry
+                                        that ``core_rd_new`` has shown, none while
+                                        ``core_busy`` is high, and clears its count when
+                                        ``core_busy`` rises
 core_rd_valid             1     out     popped read, three cycles after the pop
 core_rd_tag               8     out     READ tag
 core_rd_data              160   out     read data in logical order
@@ -293,9 +301,13 @@ signal                                 from, to           meaning
 ====================================== ================== ==============================================
 top_reset                              top_rst, all       pipelined reset of the top's own logic
 chan_reset[3:0]                        top_rst, chans     same release cycle as ``top_reset``
+cmd_block                              top_rst, host_if   synchronizer output, clears the command valids
+                                                          from the fall of ``core_rst_n``
 sel                                    top_freq, muxes    select of the core mux and every ``clk_sel``
 core_sel_done                          top_clk_mux, freq  set point the core mux passes, core domain
 drain_req[3:0]                         top_freq, chans    one-cycle drain entry requests
+drain_answered[3:0]                    top_freq,          ranks that answered this change's drain entry;
+                                       ret_align          held RESYNCs are dropped once all others have
 host_block                             top_freq, host_if  a change is in progress, ignore commands
 accum_idle                             ret_align/accum    no pop in flight, pipeline and readback
                                                           buffer empty

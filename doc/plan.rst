@@ -102,7 +102,8 @@ has 16 write FIFO credits and ``OPERAND_DEPTH`` credits for each of its eight
 bank-group queues. Every command takes one write FIFO credit, and a COMPUTE
 takes one credit of its bank group as well. The block returns a write FIFO
 credit when the entry leaves the FIFO, and a bank-group credit when the burst
-issues to the DFI.
+issues to the DFI. Between a lane reset and the rise of busy the rank may
+return credits, which the rise voids.
 
 ============== ======== ===============================================
 port bits      name     meaning (rank r = 0, 1; bits 10r+9 : 10r)
@@ -132,8 +133,9 @@ the rank. Bits 8 and 9 read the same on both subchannels.
 When ``busy[r]`` rises the host treats every credit it holds for that rank as
 void, and sends nothing more to it. When ``busy[r]`` falls the block returns
 the initial credits (16 write FIFO credits at up to three a cycle, and
-``OPERAND_DEPTH`` of each bank group at one a cycle). A command to a busy rank
-is ignored. Every command is accepted when the host holds a credit for it, so
+``OPERAND_DEPTH`` of each bank group at one a cycle). Commands to a busy rank
+are not allowed, since the host holds no credit for them, and one that crosses
+the rise of ``busy`` is ignored and returns no credit. Every command is accepted when the host holds a credit for it, so
 the block never refuses a transfer.
 
 The host must send to each rank as that rank's own credits allow, and must
@@ -361,6 +363,8 @@ The four entries' partial sums are summed with INT32 wrap-around, and so is
 the accumulation. The partition has already replaced each uncorrectable INT32
 by zero. The top sets ``ecc_uncorrectable`` of a rank whose entry carries that
 flag, and ``ecc_corrected`` of a rank whose entry carries the corrected flag.
+Only entries that reach T0 set these bits, those of a mismatch included.
+Entries dropped in the discard state set none.
 
 Markers take the same slot as an accumulation of zero and see every earlier
 update through the same forwarding.
@@ -546,7 +550,8 @@ compute-ordered commands, then raises ``freq_req`` with ``freq_sel`` (0 for F, 1
 for S), and holds both until ``freq_ack`` rises. It then lowers ``freq_req``
 and the block lowers ``freq_ack``. Both inputs are asynchronous and are
 synchronized in the core domain. No transfer may be sent from the rise of
-``freq_req`` to the fall of ``freq_ack``.
+``freq_req`` to the fall of ``freq_ack``. Such a point may also lie in a
+recovery, before its RESYNC is sent.
 
 1. The top sends a drain entry through each rank's write FIFO, behind every
    command already sent, and notes each rank's ``drained`` level.
@@ -569,7 +574,11 @@ and both return FIFOs are empty, so no work can be crossing a FIFO when the
 muxes switch. A rank that is busy during step 2 is ignored until its flush
 ends. The top then notes its ``drained`` level again and sends it a new drain
 entry, so a lane reset during a change delays the change and never hangs it.
-The drain entry's FIFO slot returns no credit to the host.
+In the discard state a FIFO whose RESYNC is held cannot empty until the other
+ranks deliver theirs. Once every rank without a held RESYNC has answered, no
+RESYNC can pair with the held ones before ``freq_ack``, so the top drops them
+and empties those FIFOs as the discard state does, and their ranks then
+answer. The drain entry's FIFO slot returns no credit to the host.
 
 ``freq_sel`` also sets the mode at reset. From 16 core cycles after the core
 domain enters reset until it leaves reset, about 36 core cycles after
@@ -579,7 +588,8 @@ core domain returns to S before its logic leaves reset. The host must hold
 ``freq_sel`` at the mode the block should run in from the fall of
 ``core_rst_n`` until ``busy`` has fallen on every rank, because a new value
 in the cycles after ``core_rst_n`` rises would move the select while the core
-mux may still be switching.
+mux may still be switching. At other times ``freq_sel`` is not used and may
+change.
 
 Resets
 ------
@@ -608,7 +618,8 @@ synchronous reset only.
 
 Each side of a rank learns of a reset of the other side through a
 synchronizer, and a side halts when either side is in reset. A halted side
-ignores its FIFO halves, clears its queues and drops every return. A side
+ignores its FIFO halves, clears its queues and drops every return. A burst
+that the lane side has already issued still gets all of its write data beats. A side
 resets its FIFO pointers only once it sees that the other side has halted too,
 so no pointer moves while the other side reads it. When both sides are out of
 reset, the lane side waits 32 lane cycles for returns still in flight and
@@ -617,8 +628,8 @@ the initial credits.
 
 A minimum-length reset covers the halt handshake (about eight cycles of each
 clock), the longest return (RL = 12 plus eight cycles of registers), and the
-core reset's 32-cycle extension. A reset of either side of any rank also puts
-the reducer into the discard state.
+core reset's 32-cycle extension. A lane reset also puts the reducer into the
+discard state; a core reset does not.
 
 Timing exceptions
 -----------------
