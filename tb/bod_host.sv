@@ -325,8 +325,16 @@ module bod_host
       wr_data[x] = {bench::random160(), bench::random160()};
       for (int l = 0; l < 2; l++) begin
         rank = rank_of(x, l);
-        if ((busy_probe[rank] && rank_state[rank] == RANK_BUSY && core_cycle - busy_rise_cycle[rank] >= 4) ||
-            (release_probe[rank] && rank_state[rank] == RANK_BUSY && !reset_held[rank])) begin
+        if (fall_probe[rank] && core_reset_held && core_cycle - core_fall_cycle == fall_probe_edge[rank]) begin
+          // Driven at this falling edge, so the block samples it at the next rising edge
+          cmd_valid[x][l] = 1'b1;
+          cmd[x][32 * l +: 32] = fall_probe_command[rank];
+          wr_data[x][160 * l +: 160] = fall_probe_data[rank];
+          fall_probe[rank] = 0;
+          probes_sent++;
+        end else if ((busy_probe[rank] && rank_state[rank] == RANK_BUSY &&
+                      core_cycle - busy_rise_cycle[rank] >= 4) ||
+                     (release_probe[rank] && rank_state[rank] == RANK_BUSY && !reset_held[rank])) begin
           // A transfer with no credit to a busy rank, in its reset or in the first cycle after the reset input
           // rises, which the block must ignore
           cmd_valid[x][l] = 1'b1;

@@ -148,6 +148,73 @@ module bod_tb;
     );
   end
 
+  // Write data beats at the DFI pins
+  // Every WRITE and COMPUTE at the pins must get all its beats, also through a core reset, whose halt still lets an
+  // issued burst finish. A lane reset may cut a burst, so it clears the check.
+  localparam int WRITE_LATENCY = 2;
+
+  typedef struct {
+    logic [31:0] command;
+    int issue;
+    int beats;
+    int seen;
+    bit in_reset;
+  } burst_t;
+
+  int unsigned bursts_in_core_reset = 0;
+
+  for (genvar n = 0; n < RANKS; n++) begin : g_write_beats
+    logic beat_clock;
+    bit beat_mode = 0;
+    int cycle = 0;
+    burst_t bursts [$];
+
+    assign beat_clock = beat_mode ? lane_clk_s[n] : lane_clk_f[n];
+
+    always @(negedge beat_clock) begin
+      burst_t kept [$];
+      bit due;
+      kept.delete();
+      cycle++;
+      if (!checks_enabled || !lane_rst_n[n] || run_over) begin
+        bursts.delete();
+      end else begin
+        due = 0;
+        foreach (bursts[i]) begin
+          if (cycle >= bursts[i].issue + WRITE_LATENCY) begin
+            due = 1;
+            if (dfi_wrdata_en[n]) begin
+              bursts[i].seen++;
+            end
+            if (!core_rst_n && !bursts[i].in_reset) begin
+              bursts[i].in_reset = 1;
+              bursts_in_core_reset++;
+            end
+          end
+          if (cycle == bursts[i].issue + WRITE_LATENCY + bursts[i].beats - 1) begin
+            if (bursts[i].seen != bursts[i].beats) begin
+              fail($sformatf("%s: %s %08h from lane cycle %0d got %0d of its %0d write data beats%s",
+                             rank_name(n), (bursts[i].beats == 1) ? "WRITE" : "COMPUTE", bursts[i].command,
+                             bursts[i].issue, bursts[i].seen, bursts[i].beats,
+                             bursts[i].in_reset ? " in a core reset" : ""));
+            end
+          end else begin
+            kept.push_back(bursts[i]);
+          end
+        end
+        bursts = kept;
+        if (dfi_wrdata_en[n] && !due) begin
+          fail($sformatf("%s: write data enable in lane cycle %0d with no beat due", rank_name(n), cycle));
+        end
+        if (dfi_cmd_valid[n] && command_opcode(dfi_cmd[n]) inside {OP_WRITE, OP_COMPUTE}) begin
+          bursts.push_back('{command: dfi_cmd[n], issue: cycle,
+                             beats: (command_opcode(dfi_cmd[n]) == OP_WRITE) ? 1 : BEATS, seen: 0, in_reset: 0});
+        end
+      end
+      beat_mode = lane_mode_s;
+    end
+  end
+
   // Clock generation
   // Lanes get small phase offsets of their own, so that no two domains share edges.
   localparam real LANE_PHASE_F [RANKS] = '{0.137, 0.311, 0.423, 0.589};
@@ -379,6 +446,7 @@ module bod_tb;
     end
     core_rst_n = 1'b0;
     core_reset_held = 1;
+    core_fall_cycle = core_cycle;
     for (int r = 0; r < RANKS; r++) begin
       bench::reset_begin(r, 0);
     end
@@ -1500,6 +1568,254 @@ module bod_tb;
     sweep_resets("reset_all", 0);
   endtask
 
+  // Lane reset of rank 3 around a frequency change
+  // Six bursts to one bank group at ccd_l = 63 keep the RESYNC behind them queued in the partition for some 300
+  // lane cycles.
+  function automatic void held_resync_job(int group);
+    bench::ordered_marker(OP_CLEAR, group);
+    repeat (6) begin
+      bench::plain_compute(0, group);
+    end
+    bench::ordered_marker(OP_RESYNC, group);
+    bench::ordered_marker(OP_CLEAR, group);
+    bench::plain_compute(1, group);
+    bench::ordered_marker(OP_READBACK, group);
+  endfunction
+
+  task automatic request_frequency(string label, bit target);
+    int waited;
+    freq_target = target;
+    freq_state = FREQ_ARMED;
+    waited = 0;
+    while (freq_state == FREQ_ARMED) begin
+      core_wait(1);
+      waited++;
+      if (waited > 2000) begin
+        fatal($sformatf("%s: freq_req not raised within 2000 core cycles: %s", label, bench::outstanding()));
+        return;
+      end
+    end
+  endtask
+
+  // A change that hangs is failed and then ended by a core reset, which the block must still answer with freq_ack,
+  // so that the rest of the run goes on.
+  task automatic wait_change_or_reset(string label, int limit);
+    int waited;
+    waited = 0;
+    while (freq_state != FREQ_IDLE && waited < limit) begin
+      core_wait(1);
+      waited++;
+    end
+    if (freq_state == FREQ_IDLE) begin
+      info($sformatf("%s: mode %s, freq_ack %0d core cycles after freq_req", label, freq_target ? "S" : "F",
+                     freq_ack_cycle - freq_request_cycle));
+      return;
+    end
+    fail($sformatf("%s: freq_ack not raised within %0d core cycles of freq_req: %s", label, limit,
+                   bench::outstanding()));
+    pulse_core_reset(min_reset_ns);
+    wait_ready(label, 1500);
+    wait_frequency(label, 6000);
+  endtask
+
+  task automatic wait_initial_credits(string label, int rank, int limit);
+    int waited;
+    waited = 0;
+    while (!bench::credits_full(rank)) begin
+      core_wait(1);
+      waited++;
+      if (waited > limit) begin
+        fatal($sformatf("%s: %s did not return its initial credits within %0d core cycles of busy falling: %s",
+                        label, rank_name(rank), limit, bench::outstanding()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_reset_lane_freq();
+    int group;
+    set_latency(8);
+    start_up("reset_lane_freq");
+    load_spacing(63, 4, 63, 4);
+    resync();
+    drain("reset_lane_freq setup", 2000);
+    choose_groups(1);
+    group = job_groups[0];
+
+    // Reset 20 ns into the drain, with the RESYNC still queued
+    held_resync_job(group);
+    request_frequency("reset_lane_freq in change", 1);
+    core_wait(20);
+    fork
+      pulse_lane_reset(3, min_reset_ns);
+    join_none
+    wait_change_or_reset("reset_lane_freq in change", 4000);
+    if (busy_fall_cycle[3] < reset_cycle[3] || busy_fall_cycle[3] > freq_ack_cycle) begin
+      fail($sformatf("reset_lane_freq in change: freq_ack rose in core cycle %0d, before the flush of %s ended",
+                     freq_ack_cycle, rank_name(3)));
+    end
+    wait_ready("reset_lane_freq in change", 1500);
+    resync();
+    held_resync_job(group);
+    drain("reset_lane_freq in change", 4000);
+
+    // Reset in the job, and the change requested before the recovery's RESYNC
+    held_resync_job(group);
+    wait_queues_empty("reset_lane_freq before change", 2000);
+    core_wait(20);
+    fork
+      pulse_lane_reset(3, min_reset_ns);
+    join_none
+    wait_busy("reset_lane_freq before change", 3, 40);
+    wait_ready("reset_lane_freq before change", 1500);
+    wait_initial_credits("reset_lane_freq before change", 3, 100);
+    request_frequency("reset_lane_freq before change", 0);
+    wait_change_or_reset("reset_lane_freq before change", 4000);
+    wait_ready("reset_lane_freq before change", 1500);
+    resync();
+    held_resync_job(group);
+    drain("reset_lane_freq before change", 4000);
+  endtask
+
+  // Core resets across a stream of bursts, each at another phase of the core and lane clocks
+  task automatic run_reset_core_write();
+    string label;
+    set_latency(8);
+    start_up("reset_core_write");
+    bursts_in_core_reset = 0;
+    load_random_maps();
+    resync();
+    choose_groups(16);
+    drain("reset_core_write setup", 2000);
+    for (int k = 0; k < 4; k++) begin
+      label = $sformatf("reset_core_write %0d", k);
+      clear_job_groups();
+      compute_job(200);
+      core_wait(80 + 3 * k);
+      @(posedge core_clk_f);
+      #((0.1 + 0.2 * real'(k)) * period_ns);
+      fork
+        pulse_core_reset(min_reset_ns);
+      join_none
+      for (int r = 0; r < RANKS; r++) begin
+        wait_busy(label, r, 40);
+      end
+      wait_ready(label, 1500);
+      resync();
+      clear_job_groups();
+      compute_job(24);
+      readback_job_groups();
+      drain(label, 4000);
+    end
+    info($sformatf("reset_core_write: %0d bursts had write data beats due while core_rst_n was low",
+                   bursts_in_core_reset));
+    if (bursts_in_core_reset == 0) begin
+      fail("reset_core_write: no burst had write data beats due while core_rst_n was low");
+    end
+  endtask
+
+  // Commands sampled at the first three core edges after core_rst_n falls
+  // Each rank gets another kind in each round, so that every kind meets every edge on every rank.
+  function automatic void arm_fall_probe(int rank, int kind, int unsigned edge_index);
+    lane_map_t blank;
+    spacing_t narrow;
+    blank = bod_model::map_identity();
+    for (int p = 0; p < DEVICES; p++) begin
+      blank.nibble[p] = 4'd15;
+    end
+    narrow.f_ccd_l = 6'd1;
+    narrow.f_ccd_s = 6'd1;
+    narrow.s_ccd_l = 6'd1;
+    narrow.s_ccd_s = 6'd1;
+    case (kind)
+      0: begin
+        fall_probe_command[rank] = {OP_MAP_WR, 28'd0};
+        fall_probe_data[rank] = bod_model::map_pack(blank);
+      end
+      1: begin
+        fall_probe_command[rank] = {OP_MAP_RD, 28'd0};
+        fall_probe_data[rank] = bod_model::map_pack(blank);
+      end
+      2: begin
+        fall_probe_command[rank] = {OP_SPACING, 28'd0};
+        fall_probe_data[rank] = bod_model::spacing_pack(narrow);
+      end
+      default: begin
+        fall_probe_command[rank] = normal_command(OP_WRITE, 3'd5, 2'd2, 15'h2a5a, 8'd0);
+        fall_probe_data[rank] = bench::random160();
+      end
+    endcase
+    fall_probe_edge[rank] = edge_index;
+    fall_probe[rank] = 1;
+  endfunction
+
+  // Writes to one bank group back to back and then across the bank groups, read back, so that a changed map or
+  // spacing shows at the DFI
+  function automatic void settings_traffic(int rank);
+    logic [19:0] keys [$];
+    for (int i = 0; i < 12; i++) begin
+      keys.push_back({3'((i < 6) ? 3 : i % BANK_GROUPS), 17'(bench::random32())});
+      bench::write_key(rank, keys[i], bench::random160());
+    end
+    foreach (keys[i]) begin
+      bench::read_key(rank, keys[i]);
+    end
+  endfunction
+
+  task automatic run_reset_core_sample();
+    string kind_name [4];
+    string label;
+    int unsigned sent;
+    kind_name = '{"MAP_WR", "MAP_RD", "SPACING", "WRITE"};
+    set_latency(8);
+    start_up("reset_core_sample");
+    load_random_maps();
+    load_spacing(24, 6, 18, 5);
+    for (int r = 0; r < RANKS; r++) begin
+      settings_traffic(r);
+    end
+    drain("reset_core_sample setup", 3000);
+    for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+      for (int round = 0; round < 4; round++) begin
+        label = $sformatf("reset_core_sample edge %0d round %0d", edge_index, round);
+
+        // Settings sent again, so that a case that failed leaves the next one clean
+        for (int r = 0; r < RANKS; r++) begin
+          bench::config_command(r, OP_MAP_WR, bod_model::map_pack(write_map[r]));
+          bench::config_command(r, OP_MAP_RD, bod_model::map_pack(read_map[r]));
+          bench::config_command(r, OP_SPACING, bod_model::spacing_pack(spacing[r]));
+        end
+        drain({label, " settings"}, 2000);
+
+        info($sformatf("%s: %s, %s, %s and %s to ranks 0 to 3, sampled at core edge %0d after core_rst_n falls",
+                       label, kind_name[round], kind_name[(round + 1) % 4], kind_name[(round + 2) % 4],
+                       kind_name[(round + 3) % 4], edge_index));
+        for (int r = 0; r < RANKS; r++) begin
+          arm_fall_probe(r, (round + r) % 4, edge_index);
+        end
+        sent = probes_sent;
+
+        // core_rst_n falls a quarter cycle after a core edge, ahead of the host's falling edge
+        @(posedge core_clk_f);
+        #(0.25 * period_ns);
+        fork
+          pulse_core_reset(min_reset_ns);
+        join_none
+        for (int r = 0; r < RANKS; r++) begin
+          wait_busy(label, r, 40);
+        end
+        if (probes_sent - sent != RANKS) begin
+          fail($sformatf("%s: %0d of the %0d commands were put on the host port", label, probes_sent - sent, RANKS));
+        end
+        wait_ready(label, 1500);
+        for (int r = 0; r < RANKS; r++) begin
+          settings_traffic(r);
+        end
+        drain(label, 3000);
+      end
+    end
+  endtask
+
   // Streaming writes and reads
   task automatic run_stream();
     int unsigned reads_start;
@@ -1589,6 +1905,9 @@ module bod_tb;
 
   initial begin
     logic [63:0] seed;
+    logic [63:0] test_seed;
+    string tests [$];
+    int start;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.0;
     end
@@ -1597,10 +1916,6 @@ module bod_tb;
     end
     seed = 64'd1;
     void'($value$plusargs("seed=%d", seed));
-    for (int i = 0; i < test_name.len(); i++) begin
-      seed = seed * 64'd31 + 64'(test_name.getc(i));
-    end
-    bench::random_seed(seed);
     min_reset_ns = 64.0 * SLOW_RATIO * period_ns + 0.01;
     for (int r = 0; r < RANKS; r++) begin
       bench::config_defaults(r);
@@ -1608,21 +1923,41 @@ module bod_tb;
     clocks_ready = 1;
     info($sformatf("test %s, period %0.3f ns, minimum reset %0.2f ns", test_name, period_ns, min_reset_ns));
 
-    case (test_name)
-      "workload": run_workload();
-      "mixed": run_mixed();
-      "readback": run_readback();
-      "config": run_config();
-      "ecc": run_ecc();
-      "mismatch": run_mismatch();
-      "freq": run_freq();
-      "reset_lane": run_reset_lane();
-      "reset_core": run_reset_core();
-      "reset_core_freq": run_reset_core_freq();
-      "reset_all": run_reset_all();
-      "stream": run_stream();
-      default: fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    // Tests joined by commas run one after another, each from its own start-up and seeded by its own name. A test
+    // starts in the mode that the one before it ended in.
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.getc(i) == ",") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+
+    foreach (tests[t]) begin
+      test_seed = seed;
+      for (int i = 0; i < tests[t].len(); i++) begin
+        test_seed = test_seed * 64'd31 + 64'(tests[t].getc(i));
+      end
+      bench::random_seed(test_seed);
+      case (tests[t])
+        "workload": run_workload();
+        "mixed": run_mixed();
+        "readback": run_readback();
+        "config": run_config();
+        "ecc": run_ecc();
+        "mismatch": run_mismatch();
+        "freq": run_freq();
+        "reset_lane": run_reset_lane();
+        "reset_core": run_reset_core();
+        "reset_core_freq": run_reset_core_freq();
+        "reset_all": run_reset_all();
+        "stream": run_stream();
+        "reset_lane_freq": run_reset_lane_freq();
+        "reset_core_write": run_reset_core_write();
+        "reset_core_sample": run_reset_core_sample();
+        default: fail($sformatf("unknown test '%s'", tests[t]));
+      endcase
+    end
     finish_run();
   end
 

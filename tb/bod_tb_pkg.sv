@@ -192,6 +192,12 @@ package bod_tb_pkg;
   int unsigned probes_sent = 0;
   bit rank_hold [RANKS] = '{default: 0};
 
+  // A command put on the host port for the block to sample at a given core edge after core_rst_n falls
+  bit fall_probe [RANKS] = '{default: 0};
+  int unsigned fall_probe_edge [RANKS] = '{default: 0};
+  logic [31:0] fall_probe_command [RANKS];
+  logic [159:0] fall_probe_data [RANKS];
+
   // Read returns driven by each device, which the reset sweeps start from
   int unsigned read_returns [RANKS] = '{default: 0};
 
@@ -202,6 +208,9 @@ package bod_tb_pkg;
   // Release of core_rst_n, against which the fall of each rank's busy is timed
   realtime core_release_time = 0.0;
   bit core_release_open [RANKS] = '{default: 0};
+
+  // Host cycle in which core_rst_n last fell
+  int unsigned core_fall_cycle = 0;
 
   // Rank helpers
   function automatic int rank_of(int subchannel, int local_rank);
