@@ -61,9 +61,9 @@
       "+test=mismatch",
       "+test=freq",
       "+test=reset_lane",
-      "+test=reset_core",
-      "+test=reset_core_freq",
-      "+test=reset_all",
+      "+test=reset_core,reset_core_write",
+      "+test=reset_core_freq,reset_lane_freq",
+      "+test=reset_all,reset_core_sample",
       "+test=stream"
     ]
   },
