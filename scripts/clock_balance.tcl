@@ -329,7 +329,16 @@ proc core_means {registers pins latency} {
 proc shorten_chain {name chain excess} {
   if {![llength $chain]} return
   set step [chain_step $chain]
-  set stages [lmap buffer $chain {expr {[string match $::balance_stage_buffer [[[ord::get_db_block] findInst $buffer] getMaster] getName]] ? $buffer : [continue]}}]
+  set block [ord::get_db_block]
+  set stages {}
+  set singles {}
+  foreach buffer $chain {
+    if {[[[$block findInst $buffer] getMaster] getName] eq $::balance_stage_buffer} {
+      lappend stages $buffer
+    } else {
+      lappend singles $buffer
+    }
+  }
   if {![llength $stages]} {
     set count [expr {min([llength $chain], int(round($excess / $step)))}]
     if {$count > 0} {
@@ -341,7 +350,6 @@ proc shorten_chain {name chain excess} {
     # Stages go in adjacent pairs after the first, so that the wire between
     # the stages left on either side stays one stage long, and the last
     # stage stays to drive the branch. Single buffers at the loads go first.
-    set singles [lmap buffer $chain {expr {$buffer in $stages ? [continue] : $buffer}}]
     set removed {}
     while {$excess > $step / 2 && [llength $singles]} {
       lappend removed [lindex $singles end]
