@@ -326,6 +326,38 @@ proc core_means {registers pins latency} {
     trunk [expr {[mean_arrival $pins core_clk_f] + $latency}]]
 }
 
+# Buffers of a clock chain taken out by hand on the global routes: each
+# load moves to the buffer's input net, and the buffer and its output net
+# are deleted. remove_buffers there merges the two nets' routes, and that
+# crashed the router (signal 11 in GlobalRouter::removeNet) on the top's
+# global routes; here the input net is simply routed again.
+proc bypass_buffers {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    set input NULL
+    set output NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL"} continue
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
+      error "bypass_buffers: $name is not a buffer between two internal nets"
+    }
+    foreach load [$output getITerms] {
+      if {[$load getInst] eq $inst} continue
+      $load disconnect
+      $load connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
 proc shorten_chain {name chain excess} {
   if {![llength $chain]} return
   set step [chain_step $chain]
@@ -344,7 +376,7 @@ proc shorten_chain {name chain excess} {
     if {$count > 0} {
       puts [format "Core balance: %d of the %s chain's %d buffers removed, %.1f ps each" \
         $count $name [llength $chain] $step]
-      remove_buffers {*}[lrange $chain end-[expr {$count - 1}] end]
+      bypass_buffers [lrange $chain end-[expr {$count - 1}] end]
     }
   } else {
     # Stages go in adjacent pairs after the first, so that the wire between
@@ -366,7 +398,7 @@ proc shorten_chain {name chain excess} {
     puts [format "Core balance: %d of the %s chain's %d buffers removed (%d stages, pairs of %.1f ps)" \
       [llength $removed] $name [llength $chain] [expr {$index - 1}] $pair]
     if {[llength $removed]} {
-      remove_buffers {*}$removed
+      bypass_buffers $removed
     }
   }
   if {$::balance_parasitics ne ""} {
