@@ -56,11 +56,14 @@ chan-grt: $(CHAN_RESULTS)/5_1_grt_repaired.odb
 # the fast corner, then setup and hold at the slow corner, which leaves the
 # cells that the first pass slowed alone. The ECO's detailed routing took
 # 36 minutes a pass on the partition (run chan_eco_r10). A hold margin of
-# 2 ps, as in the flow.
+# 2 ps, as in the flow. The slow pass also swaps drivers of nets over 300 ps
+# of slew and keeps 10 ps of setup, which sign-off's extraction needed
+# (run chan_clean_r3: 326.7 ps on a scan input, -4.9 ps at scan_out[1]).
 ECO = RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl
 ECO_FAST = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_INPUT=5_3_fillcell.odb \
   ECO_OUTPUT=5_4_eco_fast.odb RUN_LOG_NAME_STEM=5_4_eco_fast run
-ECO_SLOW = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="setup hold" ECO_INPUT=5_4_eco_fast.odb \
+ECO_SLOW = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="slew setup hold" ECO_SETUP_MARGIN=10 ECO_SLEW_LIMIT=300 \
+  ECO_INPUT=5_4_eco_fast.odb \
   ECO_SWAP_FIXED=$(abspath $(CHAN_RESULTS))/5_4_eco_fast_swaps.txt ECO_OUTPUT=5_4_eco.odb \
   RUN_LOG_NAME_STEM=5_4_eco_slow run
 $(CHAN_RESULTS)/5_4_eco.odb: $(CHAN_RESULTS)/5_3_fillcell.odb
@@ -238,7 +241,7 @@ TOP_ECO_CLOCK = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="clock slew" EC
 TOP_ECO_FAST = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold $(if $(4),ECO_SDC=$(4)) \
   RUN_LOG_NAME_STEM=5_4_eco_$(2) ECO_INPUT=$(1).odb ECO_OUTPUT=5_4_eco_$(2).odb \
   ECO_SWAP_FIXED="$(call TOP_SWAPS,$(3))" run
-TOP_ECO_SLOW = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="setup hold" ECO_SDC=$(TOP_ECO_SLOW_SDC) \
+TOP_ECO_SLOW = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="setup hold" ECO_SETUP_MARGIN=5 ECO_SDC=$(TOP_ECO_SLOW_SDC) \
   RUN_LOG_NAME_STEM=5_4_eco_$(2) ECO_INPUT=$(1).odb ECO_OUTPUT=$(4).odb ECO_SWAP_FIXED="$(call TOP_SWAPS,$(3))" run
 TOP_ECO_SHIFT = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(TOP_ECO_SHIFT_SDC) \
   RUN_LOG_NAME_STEM=5_4_eco_shift ECO_INPUT=5_4_eco_final.odb ECO_OUTPUT=5_4_eco.odb \
@@ -254,7 +257,8 @@ TOP_ECO_ROUTE = $(ECO) ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(TOP_ECO_FAST_SD
   RUN_LOG_NAME_STEM=5_4_eco_route ECO_INPUT=5_4_eco_swap.odb ECO_OUTPUT=5_4_eco_route.odb run
 # The passes after the first at FF read the flow's or the shift
 # constraints with the PHYs' output hold and a margin at the partitions'
-# pins, and those at SS the flow's with the PHYs' output setup.
+# pins, and those at SS the flow's with the PHYs' output setup, swapping
+# for 5 ps of setup margin against sign-off's own extraction.
 TOP_ECO_FAST_SDC = $(CURDIR)/constraints/bod_top_eco_fast.sdc
 TOP_ECO_SLOW_SDC = $(CURDIR)/constraints/bod_top_eco_slow.sdc
 TOP_ECO_SHIFT_SDC = $(CURDIR)/constraints/bod_top_eco_shift.sdc

@@ -140,11 +140,14 @@ proc eco_clock_cell {cell} {
   return 0
 }
 
+# Setup is swapped up to ECO_SETUP_MARGIN (ps), since sign-off's own
+# extraction read up to 5 ps less slack than the ECO's (run chan_clean_r3).
 proc eco_swap_setup {margin} {
   set swapped 0
+  set target [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
   for {set round 0} {$round < 8} {incr round} {
     set misses {}
-    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay max -slack_max $target -group_path_count 500 -endpoint_path_count 1] {
       lappend misses [get_full_name [get_property $path endpoint]]
     }
     if {![llength $misses]} break
@@ -156,7 +159,7 @@ proc eco_swap_setup {margin} {
         set endpoint [get_ports $name]
       }
       set path [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
-      if {$path eq "" || [get_property $path slack] >= 0} continue
+      if {$path eq "" || [get_property $path slack] >= $target} continue
       set cells {}
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
@@ -189,7 +192,7 @@ proc eco_swap_setup {margin} {
         }
         incr swapped
         incr progress
-        if {$after >= 0} break
+        if {$after >= $target} break
       }
     }
     if {!$progress} break
@@ -328,7 +331,13 @@ if {[env_var_equals ECO_MOVES swap]} {
       balance_scan_by_swaps 20
     }
   }
+  # ECO_SLEW_LIMIT (ps) holds slew under the library's limit by a margin,
+  # since sign-off's extraction read a few nets up to 7 ps over it where the
+  # ECO's read them under (run chan_clean_r3)
   if {"slew" in $::env(ECO_REPAIR)} {
+    if {[info exists ::env(ECO_SLEW_LIMIT)]} {
+      set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+    }
     eco_swap_slew $::env(ECO_HOLD_MARGIN)
   }
   if {"setup" in $::env(ECO_REPAIR)} {
