@@ -248,7 +248,7 @@ TOP_ECO_CLOCK = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="clock slew" EC
 TOP_ECO_FAST = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold $(if $(4),ECO_SDC=$(4)) \
   RUN_LOG_NAME_STEM=5_4_eco_$(2) ECO_INPUT=$(1).odb ECO_OUTPUT=5_4_eco_$(2).odb \
   ECO_SWAP_FIXED="$(call TOP_SWAPS,$(3))" run
-TOP_ECO_SLOW = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="setup hold" ECO_SETUP_MARGIN=5 ECO_SDC=$(TOP_ECO_SLOW_SDC) \
+TOP_ECO_SLOW = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="setup hold" ECO_SDC=$(TOP_ECO_SLOW_SDC) \
   RUN_LOG_NAME_STEM=5_4_eco_$(2) ECO_INPUT=$(1).odb ECO_OUTPUT=$(4).odb ECO_SWAP_FIXED="$(call TOP_SWAPS,$(3))" run
 TOP_ECO_SHIFT = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(TOP_ECO_SHIFT_SDC) \
   RUN_LOG_NAME_STEM=5_4_eco_shift ECO_INPUT=5_4_eco_final.odb ECO_OUTPUT=5_4_eco.odb \
@@ -264,8 +264,7 @@ TOP_ECO_ROUTE = $(ECO) ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(TOP_ECO_FAST_SD
   RUN_LOG_NAME_STEM=5_4_eco_route ECO_INPUT=5_4_eco_swap.odb ECO_OUTPUT=5_4_eco_route.odb run
 # The passes after the first at FF read the flow's or the shift
 # constraints with the PHYs' output hold and a margin at the partitions'
-# pins, and those at SS the flow's with the PHYs' output setup, swapping
-# for 5 ps of setup margin against sign-off's own extraction.
+# pins, and those at SS the flow's with the PHYs' output setup.
 TOP_ECO_FAST_SDC = $(CURDIR)/constraints/bod_top_eco_fast.sdc
 TOP_ECO_SLOW_SDC = $(CURDIR)/constraints/bod_top_eco_slow.sdc
 TOP_ECO_SHIFT_SDC = $(CURDIR)/constraints/bod_top_eco_shift.sdc
