@@ -59,8 +59,10 @@ chan-grt: $(CHAN_RESULTS)/5_1_grt_repaired.odb
 # 2 ps, as in the flow. The slow pass also swaps drivers of nets over 300 ps
 # of slew and keeps 10 ps of setup, which sign-off's extraction needed
 # (run chan_clean_r3: 326.7 ps on a scan input, -4.9 ps at scan_out[1]).
-# Its faster cells cost hold at FF (-0.3 ps on a scan input), so a last
-# hold pass at FF follows, which leaves both earlier passes' cells alone.
+# Its faster cells cost hold at FF (-0.3 ps on a scan input between two
+# registers that it had swapped), so a hold pass at FF follows that may
+# swap them back, and a last slow pass restores setup around the cells of
+# that pass.
 ECO = RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl
 ECO_FAST = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_INPUT=5_3_fillcell.odb \
   ECO_OUTPUT=5_4_eco_fast.odb RUN_LOG_NAME_STEM=5_4_eco_fast run
@@ -69,8 +71,12 @@ ECO_SLOW = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="slew setup hold" EC
   ECO_SWAP_FIXED=$(abspath $(CHAN_RESULTS))/5_4_eco_fast_swaps.txt ECO_OUTPUT=5_4_eco_slow.odb \
   RUN_LOG_NAME_STEM=5_4_eco_slow run
 ECO_REFAST = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_INPUT=5_4_eco_slow.odb \
-  ECO_SWAP_FIXED="$(abspath $(CHAN_RESULTS))/5_4_eco_fast_swaps.txt $(abspath $(CHAN_RESULTS))/5_4_eco_slow_swaps.txt" \
-  ECO_OUTPUT=5_4_eco.odb RUN_LOG_NAME_STEM=5_4_eco_refast run
+  ECO_SWAP_FIXED=$(abspath $(CHAN_RESULTS))/5_4_eco_fast_swaps.txt \
+  ECO_OUTPUT=5_4_eco_refast.odb RUN_LOG_NAME_STEM=5_4_eco_refast run
+ECO_RESLOW = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="setup hold" ECO_SETUP_MARGIN=10 \
+  ECO_INPUT=5_4_eco_refast.odb \
+  ECO_SWAP_FIXED="$(abspath $(CHAN_RESULTS))/5_4_eco_fast_swaps.txt $(abspath $(CHAN_RESULTS))/5_4_eco_refast_swaps.txt" \
+  ECO_OUTPUT=5_4_eco.odb RUN_LOG_NAME_STEM=5_4_eco_reslow run
 $(CHAN_RESULTS)/5_4_eco.odb: $(CHAN_RESULTS)/5_3_fillcell.odb
 	$(CHAN) ECO_EXTRACT_ONLY=1 $(ECO_FAST) RUN_LOG_NAME_STEM=5_4_eco_fast_extract
 	$(CHAN) ECO_HOLD_MARGIN=2 $(ECO_FAST)
@@ -78,6 +84,8 @@ $(CHAN_RESULTS)/5_4_eco.odb: $(CHAN_RESULTS)/5_3_fillcell.odb
 	$(CHAN) ECO_HOLD_MARGIN=2 $(ECO_SLOW)
 	$(CHAN) ECO_EXTRACT_ONLY=1 $(ECO_REFAST) RUN_LOG_NAME_STEM=5_4_eco_refast_extract
 	$(CHAN) ECO_HOLD_MARGIN=2 $(ECO_REFAST)
+	$(CHAN) ECO_EXTRACT_ONLY=1 $(ECO_RESLOW) RUN_LOG_NAME_STEM=5_4_eco_reslow_extract
+	$(CHAN) ECO_HOLD_MARGIN=2 $(ECO_RESLOW)
 	cp $@ $(CHAN_RESULTS)/5_route.odb
 # The flow decides whether routing is out of date, so it is always asked.
 $(CHAN_RESULTS)/5_3_fillcell.odb: $(CHAN_RESULTS)/$(EARLY_VIEWS_SOURCE).odb FORCE
