@@ -259,8 +259,15 @@ TOP_ECO_FAST = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold $(if $(4),E
 TOP_ECO_SLOW = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="setup hold" ECO_SDC=$(TOP_ECO_SLOW_SDC) \
   RUN_LOG_NAME_STEM=5_4_eco_$(2) ECO_INPUT=$(1).odb ECO_OUTPUT=$(4).odb ECO_SWAP_FIXED="$(call TOP_SWAPS,$(3))" run
 TOP_ECO_SHIFT = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(TOP_ECO_SHIFT_SDC) \
-  RUN_LOG_NAME_STEM=5_4_eco_shift ECO_INPUT=5_4_eco_final.odb ECO_OUTPUT=5_4_eco.odb \
+  RUN_LOG_NAME_STEM=5_4_eco_shift ECO_INPUT=5_4_eco_final.odb ECO_OUTPUT=5_4_eco_shift.odb \
   ECO_SWAP_FIXED="$(call TOP_SWAPS,clock fast swap reclock refast final)" run
+# A last setup pass at SS may swap the cells that the hold passes at FF
+# slowed: on run top_clean_r3 two host_b input paths missed setup at SS by
+# 3.7 and 0.7 ps with 29 ps of hold left at FF, behind delay cells that a
+# hold pass had swapped to a slower threshold.
+TOP_ECO_TRIM = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR=setup ECO_SDC=$(TOP_ECO_SLOW_SDC) \
+  RUN_LOG_NAME_STEM=5_4_eco_trim ECO_INPUT=5_4_eco_shift.odb ECO_OUTPUT=5_4_eco.odb \
+  ECO_SWAP_FIXED="$(call TOP_SWAPS,clock fast swap reclock final)" run
 # The routed pass's hold buffers are of the faster thresholds: the outputs'
 # hold delay at FF costs about twice as much at SS in the slowest one. On
 # the port paths (host inputs, every output) its delay cells are swapped to
@@ -299,9 +306,12 @@ $(TOP_ECO)_refast.odb: $(TOP_ECO)_reclock.odb
 $(TOP_ECO)_final.odb: $(TOP_ECO)_refast.odb
 	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_SLOW,5_4_eco_refast,final,clock fast swap reclock refast,5_4_eco_final) RUN_LOG_NAME_STEM=5_4_eco_final_extract
 	$(TOP) ECO_HOLD_MARGIN=3 $(call TOP_ECO_SLOW,5_4_eco_refast,final,clock fast swap reclock refast,5_4_eco_final)
-$(TOP_ECO).odb: $(TOP_ECO)_final.odb $(TOP_ECO_SHIFT_SDC)
+$(TOP_ECO)_shift.odb: $(TOP_ECO)_final.odb $(TOP_ECO_SHIFT_SDC)
 	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_SHIFT) RUN_LOG_NAME_STEM=5_4_eco_shift_extract
 	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_SHIFT)
+$(TOP_ECO).odb: $(TOP_ECO)_shift.odb
+	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_TRIM) RUN_LOG_NAME_STEM=5_4_eco_trim_extract
+	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_TRIM)
 	cp $@ $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt_repaired.odb $(GRT_ABSTRACT) FORCE
 	$(TOP_EARLY) NUM_CORES=$(TOP_CORES) route
