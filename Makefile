@@ -261,13 +261,13 @@ TOP_ECO_SLOW = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="setup hold" ECO
 TOP_ECO_SHIFT = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(TOP_ECO_SHIFT_SDC) \
   RUN_LOG_NAME_STEM=5_4_eco_shift ECO_INPUT=5_4_eco_final.odb ECO_OUTPUT=5_4_eco_shift.odb \
   ECO_SWAP_FIXED="$(call TOP_SWAPS,clock fast swap reclock refast final)" run
-# A last setup pass at SS may swap the cells that the hold passes at FF
-# slowed: on run top_clean_r3 two host_b input paths missed setup at SS by
-# 3.7 and 0.7 ps with 29 ps of hold left at FF, behind delay cells that a
-# hold pass had swapped to a slower threshold.
+# A last setup pass at SS may swap any cell on a path that misses, those of
+# the earlier passes too: on run top_clean_r3 two host_b input paths missed
+# setup at SS by 3.7 and 0.7 ps with 29 ps of hold left at FF, behind delay
+# cells that an earlier pass had left at a slower threshold. Hold at FF is
+# judged by sign-off.
 TOP_ECO_TRIM = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR=setup ECO_SDC=$(TOP_ECO_SLOW_SDC) \
-  RUN_LOG_NAME_STEM=5_4_eco_trim ECO_INPUT=5_4_eco_shift.odb ECO_OUTPUT=5_4_eco.odb \
-  ECO_SWAP_FIXED="$(call TOP_SWAPS,clock fast swap reclock final)" run
+  RUN_LOG_NAME_STEM=5_4_eco_trim ECO_INPUT=5_4_eco_shift.odb ECO_OUTPUT=5_4_eco.odb run
 # The routed pass's hold buffers are of the faster thresholds: the outputs'
 # hold delay at FF costs about twice as much at SS in the slowest one. On
 # the port paths (host inputs, every output) its delay cells are swapped to
