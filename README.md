@@ -72,6 +72,15 @@ releases, section Release 1.1):
 - The port check, with `host_b_status[8]` at -37.5 ps in F at SS (pending).
 - Flat timing, with hold at -20.0 ps in shift at FF at 447 endpoints (pending).
 - SRAM timing and power, which are estimates on a typical-only view.
+- The sources after release 1.1 also carry three RTL repairs: a frequency
+  change no longer hangs when a lane reset drops one rank's RESYNC, a
+  core reset no longer cuts an issued COMPUTE's write data short, and no
+  command sampled after `core_rst_n` falls is carried out. Release 1.1's
+  databases predate them. A third `make signoff` from a clean clone
+  (`runs/make_signoff_clean_r3.rst`) gave `SIGNOFF PASS` under the release
+  bars for the partition, run `chan_clean_r3` at commit `56e86db`
+  (`runs/chan_clean_r3_release.txt`); its top was still in its ECO and
+  sign-off when this was written.
 - The sources after release 1.1 keep each host interface's status flops
   apart (the new port owner check passes on the synthesized top) and build
   the top's clock balancing from the PHYs' model stage. On the global
