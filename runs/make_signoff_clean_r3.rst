@@ -77,3 +77,55 @@ setup and hold swaps at SS with 10 ps of setup margin, one hold swap at
 FF and 12 setup swaps at SS. It would come out of ``make signoff`` at
 that commit, since every stage ahead of its ECO is unchanged and its
 ECO reads only the routed database.
+
+The top of this run, ``top_clean_r3``, is the routing of the clean
+clone (commit ``0aa53b6``) with the ECO of commit ``197d660``, run again
+from its first pass in a copy of its folder on ``chan_clean_r3``'s views
+(02:10 to 03:04), then its finish, and copied into the clone at 03:13.
+Its last setup pass made one swap and brought the ECO's worst setup at SS
+from -1.0 to +3.0 ps.
+
+Results
+-------
+
+Sign-off of ``top_clean_r3`` under ``--release`` at commit ``64a1675``
+(the flow files equal ``197d660``'s), and the own checks on both levels,
+beside it:
+
+==================== ======= ==========================================================
+check                result  figure
+==================== ======= ==========================================================
+slack                pass    63 of 63 items
+electrical           fail    slew 331.5 ps at SS, 333.2 ps at FF on 15 loads of
+                             ``place5708`` (60 loads), limit 320 ps
+clocks               fail    port skew 71.6 ps at SS in F (limit 50 ps) and S (62.5 ps),
+                             ``u_host_b.host_rd_data[36]`` at 782.8 ps, mean 711.2 ps
+record               fail    wire length 400,350 um against release 1.1's 389,640 um
+                             (2.7%, limit 2%)
+other checks         pass    the other 27, drc among them (``runs/top_clean_r3_release.txt``)
+clock_port_check     pass    output hold at FF 8.5 ps (dfi3), setup at SS 34.2 ps
+clock_tree_top       fail    SS mean 711.2 ps (F) and 710.4 ps (S) over 700 ps, skew
+                             102.9 to 181.4 ps over 100 ps
+clock_tree_chan      pass    every mode
+flat_timing          fail    core skew 109.1 ps (SS), 179.0 ps (FF); hold at FF -7.3 ps
+                             in F (75 endpoints), -58.1 ps in shift (host inputs)
+other own checks     pass    port owners, four-state reset, switching on sources and
+                             gates, final layout, scan shift of both levels
+==================== ======= ==========================================================
+
+The core tree is the cause of all three top misses. The tree step built
+the core branches from stages of ``BUFx12f`` with 100 um of wire, for the
+PHYs' model ratio, and met 687.5 ps on placement estimates. On the global
+routes the top's registers read 869.8 ps and the partitions' 817.5 ps;
+the balance there took out two single buffers and left 783.7 and 725.6
+ps, since it takes stages out only in pairs. Routed, the ECO's clock pass
+read 712.1 ps at the top and brought the partitions to 690.6 ps by swaps,
+but it can only slow a tree, so the top's registers stayed over 700 ps,
+and the host_b read-data leaves came about 70 ps later than the mean.
+
+Not run: the proof of the core mux's select rules finished after this
+record was written, and the hand-off was not made, since the top is not
+signed off. The own checks and the top's sign-off ran once, on the top
+copied in at 03:13; an earlier top of this run (built on the partition's
+views of 00:48) read the same port check pass and clock tree misses and
+failed slack by 3.7 ps.

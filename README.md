@@ -50,45 +50,53 @@ sign-off bench check on the frozen sources.
 
 ## Sign-off
 
-This is release 1.1, and the design is not signed off yet. One
-`make signoff` from a clean checkout at commit `745b228` built both levels
-to GDS, and `signoff run --release` gave `SIGNOFF PASS` for the partition
-(28 checks) and for the top (30 checks). On the same databases two of the
-project's own checks still miss after three recorded attempts each, and they
-stand in `signoff/pending`. The port check finds three outputs short of the
-PHYs' SS edge in F (worst -37.5 ps), and flat timing misses hold in shift at
-FF by 20.0 ps at the host write data inputs. Every other own check passes.
+The design is not signed off. Release 1.1 (`make signoff` from a clean
+checkout at commit `745b228`, runs `chan_clean_r2` and `top_clean_r2`)
+gave `SIGNOFF PASS` at both levels under the release bars, with two own
+checks missed, and every figure in the table above is from it. Its
+databases predate three RTL repairs now in the sources: a frequency change
+no longer hangs when a lane reset drops one rank's RESYNC, a core reset no
+longer cuts an issued COMPUTE's write data short, and no command sampled
+after `core_rst_n` falls is carried out (`runs/bench_reset_tests.rst`).
+
+A third `make signoff` from a clean clone built both levels with the
+repairs (`runs/make_signoff_clean_r3.rst`). It stopped four times on
+faults of the flow, which were mended on the way, so its databases were
+not made in one pass from one commit:
+
+- the partition, run `chan_clean_r3` (flow of commit `56e86db`), gives
+  `SIGNOFF PASS` under the release bars, 28 checks
+  (`runs/chan_clean_r3_release.txt`);
+- the top, run `top_clean_r3` (flow of commit `197d660`), fails sign-off
+  on clock port skew (71.6 ps against 50 ps in F), on slew at one net
+  (331.5 ps against 320 ps) and on the record check (wire length 2.7% over
+  release 1.1's), and passes the other 27 checks
+  (`runs/top_clean_r3_release.txt`);
+- of the own checks on both, the port check now passes (output hold at FF
+  8.5 ps at worst, against -19.4 ps on run 14b's global routes and a miss
+  of -37.5 ps in release 1.1), and the top's clock tree check and flat
+  timing fail, since the top's core tree routed at 711 ps with 103 to
+  181 ps of skew.
 
 Closed:
 
-- `make signoff` from a clean checkout, in 5 h 43 min on this machine.
-- `SIGNOFF PASS` under the release bars at both levels, and the hand-off.
-- 13 of the 15 own checks, and the top's mutation check.
-- Release 1.0 (partition run 13, top run 13d), which stays recorded.
+- Release 1.1 at both levels, with the hand-off, and release 1.0, which
+  stay recorded in the Aubisque-BOD releases.
+- The RTL repairs, with a test each that fails on the sources before them
+  (bench, coverage and mutants pass at both levels).
+- The partition with the repairs under the release bars.
+- CI in a fresh clone at commit `8994698`: 14 checks in 16 min 32 s on
+  four cores with an empty `HOME`.
 
-Open (causes, attempts and the closure history are in the Aubisque-BOD
-releases, section Release 1.1):
+Open (each in `signoff/pending` with its figure and cause):
 
-- The port check, with `host_b_status[8]` at -37.5 ps in F at SS (pending).
-- Flat timing, with hold at -20.0 ps in shift at FF at 447 endpoints (pending).
+- The top with the repairs: sign-off's port skew, slew and record, the
+  top's clock tree check and flat timing. The cause is the core tree built from the
+  PHYs' model-stage delay, which reads 870 ps on the global routes, where
+  its balancing could take out only two single buffers.
+- No release 1.2 yet, so no hand-off of the repaired design.
 - SRAM timing and power, which are estimates on a typical-only view.
-- The sources after release 1.1 also carry three RTL repairs: a frequency
-  change no longer hangs when a lane reset drops one rank's RESYNC, a
-  core reset no longer cuts an issued COMPUTE's write data short, and no
-  command sampled after `core_rst_n` falls is carried out. Release 1.1's
-  databases predate them. A third `make signoff` from a clean clone
-  (`runs/make_signoff_clean_r3.rst`) gave `SIGNOFF PASS` under the release
-  bars for the partition, run `chan_clean_r3` at commit `56e86db`
-  (`runs/chan_clean_r3_release.txt`); its top was still in its ECO and
-  sign-off when this was written.
-- The sources after release 1.1 keep each host interface's status flops
-  apart (the new port owner check passes on the synthesized top) and build
-  the top's clock balancing from the PHYs' model stage. On the global
-  routes of run 14b (`runs/top_grt_r14.rst`) the core tree scales by 0.694
-  from SS to FF against the model's 0.717 (0.609 on release 1.1), the lane
-  trees by 0.625, and the partitions' scan clock in shift tracks the top's
-  registers at FF. That top is not routed, so `make signoff` at the head of
-  `main` is not judged yet; release 1.1 builds from commit `745b228`.
+- The integration notes' figures are still those of releases 1.0 and 1.1.
 
 ## Tools
 
@@ -117,7 +125,7 @@ The test command, which CI runs, is `make ci`.
 
 `build/` is where every result goes. On a working machine it is a link to a
 folder under `/var/cache`. A fresh clone passed CI (`.ci/run`, empty `HOME`,
-14 checks, 23 min 33 s) at commit `7515293` with four cores.
+14 checks, 16 min 32 s) at commit `8994698` with four cores.
 
 ## Documents
 
