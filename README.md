@@ -17,50 +17,53 @@ cells coloured by unit.
 
 ## Targets and results
 
-Every figure comes from the `make signoff` of release 1.1
-(`runs/make_signoff_clean_r2.rst`), runs `chan_clean_r2` and `top_clean_r2`,
-read from each level's sign-off and from the own checks on the same
-databases with SPEF that OpenROAD extracted. SRAM paths rest on a
+Every figure comes from the third `make signoff` from a clean clone
+(`runs/make_signoff_clean_r3.rst`), runs `chan_clean_r3` and
+`top_clean_r3`, which carry the RTL repairs, read from each level's
+sign-off and from the own checks on the same databases with SPEF that
+OpenROAD extracted. The top is not signed off (see Sign-off). Release
+1.1's figures are in the Aubisque-BOD releases. SRAM paths rest on a
 typical-only view and are estimates. The bench figures come from the
-sign-off bench check on the frozen sources.
+sign-off bench check on the sources.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | INT32 accumulations per core cycle | at least 3.98 | 3.994 at RL = 12 | bench `+test=workload` |
-| cells per partition | about 26,000; sign-off's size check holds the synthesized netlist to 1.5 times the planned 52,000 | 40,979 at synthesis, 44,745 routed | `chan_clean_r2` (`scripts/check_floorplan.py --final`) |
-| cells at the top | about 17,000; sign-off's size check holds the synthesized netlist to 1.5 times the planned 34,000 | 19,434 at synthesis, 31,890 routed, 7,410 of them delay cells (5,409 SLVT, 33 LVT, 1,968 RVT) from the hold repair on the global routes and the ECO | `top_clean_r2` |
-| partition utilization | 62% after routing | 57.87%, 9,427.7 um2 of cells on the die sized for 62% | `chan_clean_r2` |
-| outline | about 2.5 to 1, at most 16,650 um2 and 112,500 um2 | top 546.048 x 206.01 um, 2.65 to 1, 112,491 um2 | `top_clean_r2`, sign-off goals |
-| channels between partitions | at most 10 um | 6.048 um | `top_clean_r2` |
+| cells per partition | about 26,000; sign-off's size check holds the synthesized netlist to 1.5 times the planned 52,000 | 40,963 at synthesis, 44,538 routed | `chan_clean_r3` |
+| cells at the top | about 17,000; sign-off's size check holds the synthesized netlist to 1.5 times the planned 34,000 | 19,362 at synthesis, 32,062 routed | `top_clean_r3` |
+| partition utilization | 62% after routing | 57.65%, 9,391.4 um2 of cells on the die sized for 62% | `chan_clean_r3` (`scripts/check_floorplan.py --final`) |
+| outline | about 2.5 to 1, at most 16,650 um2 and 112,500 um2 | top 546.048 x 206.01 um, 2.65 to 1, 112,491 um2 | `top_clean_r3`, sign-off goals |
+| channels between partitions | at most 10 um | 6.048 um | `top_clean_r3` |
 | routing layers | partitions to M6, top to M7 | M2 to M6, M2 to M7 | flow settings |
-| setup at SS, F / S / shift | 0 | partition 0.8 ps, top 2.8 ps, worst over all modes | `chan_clean_r2`, `top_clean_r2`, sign-off |
-| hold at SS / FF | 0 | partition 2.0 ps, top 4.0 ps, worst over all modes and corners | `chan_clean_r2`, `top_clean_r2`, sign-off |
-| clock slew | 60 ps at TT at every register clock pin | partition 50.9 ps, top 50.9 ps | sign-off clocks |
-| core tree, insertion and skew | mean within 25 ps under 700 ps, 100 ps over top and partitions | top's registers 688.8 ps mean, 68.4 ps of skew at SS; flat over both levels 693.7 ps mean at SS with 68.4 ps of skew in F (691.8 ps and 72.2 ps in S) | `top_clean_r2` (`scripts/clock_tree_check.sh`, `scripts/flat_timing.sh`) |
-| lane trees, insertion and skew | mean within 25 ps under 420 ps, 80 ps over partition and DFI slice | DFI slices 411.6 to 415.3 ps, 9.7 to 11.6 ps of skew; flat with their partitions 397.0 to 398.0 ps with 48.3 ps of skew | `top_clean_r2` with `chan_clean_r2` |
-| timing across the hierarchy | met | every mode and corner met (setup 2.8 ps in F at SS, hold 0.9 ps at FF in F and S) but shift at FF: hold -20.0 ps at the host write data inputs (447 endpoints) (missed) | `scripts/flat_timing.sh` |
-| host and DFI ports against the PHYs' 700 / 420 ps at SS, and the derived 502.1 / 300.7 ps at FF | met | met at FF in F and S (output hold 9.5 ps at worst) and at SS in S; in F at SS output setup -37.5 ps at `host_b_status[8]` and -17.5 ps at the DFI outputs, three outputs short (missed) | `scripts/clock_port_check.sh` |
-| static IR drop, partition / top | 3% per rail, shared out as 1.0% / 2.0% | partition 0.37% on VDD, 0.39% on VSS; top 1.43% on VDD, 1.54% on VSS | sign-off ir |
-| SLVT share | at most 25% of cells | partition 14.5%, top 22.9% | `scripts/check_floorplan.py --final` |
-| scan chains | at most 2,500 flops, one domain each | 35 chains, longest 2,447; every chain shifts through the final netlists of both levels | `scripts/scan_shift_sim.sh`, `scripts/scan_shift_top.sh` |
-| mux output pulses in a F to S to F change | none under 450 ps | shortest 500 ps, no data lost, on the sources; shortest 483 ps at SS and 495 ps at FF on the final netlists with SDF (the five muxes alone, no data check) | `scripts/switch_sim.sh`, `scripts/switch_gate_sim.sh` |
+| setup at SS, F / S / shift | 0 | partition 2.0 ps, top 3.1 ps, worst over all modes | sign-off |
+| hold at SS / FF | 0 | partition 2.1 ps, top 2.3 ps, worst over all modes and corners | sign-off |
+| clock slew | 60 ps at TT at every register clock pin | partition 35.1 ps, top 49.3 ps | sign-off clocks |
+| core tree, insertion and skew | mean within 25 ps under 700 ps, 100 ps over top and partitions | top's registers 711.2 ps mean, 102.9 ps of skew at SS; flat over both levels 699.7 ps with 109.1 ps of skew at SS and 179.0 ps at FF (missed); sign-off's port skew 71.6 ps against 50 ps (missed) | `scripts/clock_tree_check.sh`, `scripts/flat_timing.sh`, sign-off clocks |
+| lane trees, insertion and skew | mean within 25 ps under 420 ps, 80 ps over partition and DFI slice | DFI slices 412.8 ps mean for slice 0, 10.6 ps of skew; flat with their partitions 397.6 to 398.3 ps with 61.6 ps of skew | `scripts/clock_tree_check.sh`, `scripts/flat_timing.sh` |
+| timing across the hierarchy | met | setup met in every mode; hold at FF -7.3 ps in F (75 endpoints) and -58.1 ps in shift at the host write data inputs (missed) | `scripts/flat_timing.sh` |
+| host and DFI ports against the PHYs' 700 / 420 ps at SS, and the derived 502.1 / 300.7 ps at FF | met | met: output hold at FF 8.5 ps at worst (DFI 3), setup at SS 34.2 ps | `scripts/clock_port_check.sh` |
+| static IR drop, partition / top | 3% per rail, shared out as 1.0% / 2.0% | partition 0.34% on VDD, 0.33% on VSS; top 1.67% on VDD, 1.82% on VSS | sign-off ir |
+| slew and capacitance | library limits | partition met; top 331.5 ps at SS on 15 loads of one net against 320 ps (missed) | sign-off electrical |
+| SLVT share | at most 25% of cells | partition 14.7%, top 18.4% | `scripts/check_floorplan.py --final` |
+| scan chains | at most 2,500 flops, one domain each | 35 chains; every chain shifts through the final netlists of both levels | `scripts/scan_shift_sim.sh`, `scripts/scan_shift_top.sh` |
+| mux output pulses in a F to S to F change | none under 450 ps | shortest 500 ps, no data lost, on the sources; shortest 484 ps at SS and 495 ps at FF on the final netlists with SDF (the five muxes alone, no data check) | `scripts/switch_sim.sh`, `scripts/switch_gate_sim.sh` |
 | no control output unknown after reset | none | none | `scripts/xcheck_sim.sh` |
 | RTL coverage, top / partition | 90% of lines and branches | 99.8% and 99.2% / 100% and 99.3% | sign-off coverage |
-| DRC and LVS | clean | both levels clean: DRC on sampled windows (36 of 169 in the partition, 231 of 1,155 at the top) apart from the 13 and 17 rules that stock blocks break too, LVS by the pin trace (the kit has no LVS deck) | sign-off |
+| DRC and LVS | clean | both levels clean: DRC on sampled windows (36 of 169 in the partition, 231 of 1,155 at the top) apart from the rules that stock blocks break too, LVS by the pin trace (the kit has no LVS deck) | sign-off |
 
 ## Sign-off
 
 The design is not signed off. Release 1.1 (`make signoff` from a clean
 checkout at commit `745b228`, runs `chan_clean_r2` and `top_clean_r2`)
 gave `SIGNOFF PASS` at both levels under the release bars, with two own
-checks missed, and every figure in the table above is from it. Its
+checks missed. Its
 databases predate three RTL repairs now in the sources: a frequency change
 no longer hangs when a lane reset drops one rank's RESYNC, a core reset no
 longer cuts an issued COMPUTE's write data short, and no command sampled
 after `core_rst_n` falls is carried out (`runs/bench_reset_tests.rst`).
 
 A third `make signoff` from a clean clone built both levels with the
-repairs (`runs/make_signoff_clean_r3.rst`). It stopped four times on
+repairs, and the table above is of it (`runs/make_signoff_clean_r3.rst`). It stopped four times on
 faults of the flow, which were mended on the way, so its databases were
 not made in one pass from one commit:
 
