@@ -10,10 +10,10 @@ spacing and decodes the devices' SEC-DED partial sums. The top adds the four
 partitions' partial sums and accumulates them into eight two-port SRAMs, which
 the host reads back.
 
-![bod_top routed, run top_route_r13h, cells coloured by unit](runs/top_route_r13h_units.png)
+![bod_top routed, run top_clean_r3, cells coloured by unit](runs/top_clean_r3_units.png)
 
-The picture is the routed top of run `top_route_r13h`, with its standard
-cells coloured by unit.
+The picture is the routed top of run `top_clean_r3` (`make top-units
+IMAGE_STAGE=6_final`), with its standard cells coloured by unit.
 
 ## Targets and results
 
