@@ -123,9 +123,10 @@ read 712.1 ps at the top and brought the partitions to 690.6 ps by swaps,
 but it can only slow a tree, so the top's registers stayed over 700 ps,
 and the host_b read-data leaves came about 70 ps later than the mean.
 
-Not run: the proof of the core mux's select rules finished after this
-record was written, and the hand-off was not made, since the top is not
-signed off. The own checks and the top's sign-off ran once, on the top
+The proof of the core mux's select rules passed too, so the own checks
+gave 14 passed and 3 failed (``clock_tree_top_func_f``,
+``clock_tree_top_func_s``, ``flat_timing``). Not run: the hand-off, since
+the top is not signed off. The own checks and the top's sign-off ran once, on the top
 copied in at 03:13; an earlier top of this run (built on the partition's
 views of 00:48) read the same port check pass and clock tree misses and
 failed slack by 3.7 ps.
