@@ -210,8 +210,11 @@ top-grt: $(TOP_RESULTS)/5_1_grt_repaired.odb
 # global routes, one corner a session, as in the partition: with both
 # corners loaded the DFI slices' generated clocks take the slow latency at
 # the fast corner too (flow/bod_top/post_cts.tcl).
+# Slew is repaired there with a margin of 10%: on the routed top of run
+# top_clean_r3 extraction read 331.5 ps, against the library's 320 ps, on
+# loads of a net that the repair on the global routes had left as it was.
 TOP_GRT_REPAIR = $(TOP_EARLY) NUM_CORES=$(TOP_CORES) RUN_SCRIPT=$(CURDIR)/scripts/grt_repair.tcl \
-  GRT_REPAIR_LAYERS=$(CURDIR)/flow/bod_top/global_route_layers.tcl GRT_REPAIR_BUFFER_PERCENT=40
+  GRT_REPAIR_LAYERS=$(CURDIR)/flow/bod_top/global_route_layers.tcl GRT_REPAIR_BUFFER_PERCENT=40 SLEW_MARGIN=10
 $(TOP_RESULTS)/5_1_grt_unrepaired.odb: $(GRT_ABSTRACT)
 	$(TOP_EARLY) NUM_CORES=$(TOP_CORES) grt
 	cp $(TOP_RESULTS)/5_1_grt.odb $@

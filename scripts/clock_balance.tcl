@@ -406,7 +406,7 @@ proc shorten_chain {name chain excess} {
   }
 }
 
-proc rebalance_core {{target 685.0}} {
+proc rebalance_core {top_target trunk_target} {
   set latency [view_latency core_clk]
   set registers [core_registers]
   set pins [get_pins u_chan*/core_clk]
@@ -414,13 +414,13 @@ proc rebalance_core {{target 685.0}} {
   puts [format "Core balance: top registers %.1f ps, partition registers %.1f ps" \
     [dict get $means top] [dict get $means trunk]]
 
-  set late [expr {min([dict get $means top], [dict get $means trunk]) - $target}]
+  set late [expr {min([dict get $means top] - $top_target, [dict get $means trunk] - $trunk_target)}]
   if {$late > 8} {
     shorten_chain shared [dict get [core_chains] shared] $late
     set means [core_means $registers $pins $latency]
   }
 
-  foreach branch {top trunk} {
+  foreach branch {top trunk} target [list $top_target $trunk_target] {
     set chains [core_chains]
     set mean [dict get $means $branch]
     if {$mean > $target + 8} {
@@ -513,6 +513,57 @@ proc split_clock_leaves {limit} {
   }
   puts "Clock leaves split: $split"
   return $split
+}
+
+# Tree buffers above the leaves that stand far from the loads they drive
+# move halfway towards them. The builder places a level's buffers at its
+# topology's branch points, and one of them, clkbuf_5_19_0_core_clk, stood
+# 100 um east of the six host_b leaves it drove: its stage read 68 ps at
+# the tree step against about 42 ps for its level, and those leaves'
+# registers came 70 ps after the top's mean, routed (run top_clean_r3).
+# A buffer more than the given distance (um) from its loads' centre moves
+# to the midpoint of its driver and that centre, which shares the wire
+# between its input and its output, unless that point lies in a macro.
+proc centre_tree_buffers {distance} {
+  set block [ord::get_db_block]
+  set far [ord::microns_to_dbu $distance]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} continue
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL"} continue
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set sx 0
+    set sy 0
+    set count 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr count
+    }
+    if {!$count} continue
+    set cx [expr {$sx / $count}]
+    set cy [expr {$sy / $count}]
+    lassign [$inst getLocation] bx by
+    if {abs($bx - $cx) + abs($by - $cy) <= $far} continue
+    lassign [lrange [$driver getAvgXY] 1 2] dx dy
+    set mx [expr {($dx + $cx) / 2}]
+    set my [expr {($dy + $cy) / 2}]
+    if {abs($mx - $cx) + abs($my - $cy) >= abs($bx - $cx) + abs($by - $cy) || [inside_block $mx $my]} continue
+    $inst setLocation $mx $my
+    $inst setPlacementStatus PLACED
+    puts [format "Clock tree buffer %s moved from %.1f %.1f to %.1f %.1f, its %d loads centred at %.1f %.1f" \
+      $name [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by] [ord::dbu_to_microns $mx] [ord::dbu_to_microns $my] \
+      $count [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
+    incr moved
+  }
+  puts "Clock tree buffers moved towards their loads: $moved"
+  return $moved
 }
 
 # Leaf inputs over the limit (ps) get a repeater halfway from their driver.

@@ -503,7 +503,7 @@ if {[env_var_equals ECO_CORE_BALANCE 1] || [info exists ::env(ECO_CLOCK_SLEW)]
   set ::balance_stage eco_
 }
 if {[env_var_equals ECO_CORE_BALANCE 1]} {
-  rebalance_core
+  rebalance_core $::env(ECO_CORE_TARGET) $::env(ECO_CORE_TARGET)
 }
 if {[info exists ::env(ECO_CLOCK_SLEW)]} {
   split_clock_leaves $::env(ECO_CLOCK_SLEW)

@@ -82,6 +82,23 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 2
+# Clock wires are estimated at the figures that extraction gave the routed
+# top's clock nets (kohm and fF a um): the capacitance of M5 (0.176 read on
+# the 100 um balancing stages) and 23 ohm/um against M5's 19.3, since the
+# routes run on M4 to M7 and through their vias. On the routed top of run
+# top_clean_r3, M5's figures read the top's registers 52 ps and the tree's
+# root 26 ps before the extraction, and a 100 um stage at 41 ps against 48;
+# these figures read the registers 15 ps before it, the partitions' 9 ps
+# after it and the root within 4 ps. The tree step and the balance on the
+# global routes use them; the global routes' own estimate read a stage at
+# 66 ps.
+export CLOCK_WIRE_RES = 0.023
+export CLOCK_WIRE_CAP = 0.176
+# Mean core arrival at SS that the tree step and the balance on the global
+# routes aim at, for the top's registers and the partitions' registers
+# (flow/bod_top/post_cts.tcl)
+export CORE_TOP_TARGET = 672
+export CORE_TRUNK_TARGET = 685
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl

@@ -253,6 +253,13 @@ estimate_parasitics -placement
 # to its partition's lane registers.
 source $::env(PROJECT_DIR)/scripts/clock_balance.tcl
 
+# Tree buffers more than 60 um from the centre of their loads move halfway
+# towards it (scripts/clock_balance.tcl). Only the builder's stray branch
+# buffers stand that far; those that repeat its long wires stand within
+# about 45 um of their single load.
+centre_tree_buffers 60
+estimate_parasitics -placement
+
 # Leaves over 75 ps of slew at SS, about 50 ps at TT, are split here
 # rather than after routing. The builder's leaves of 20 within 40 um still
 # left one at 101.4 ps (run top_cts_r11c), whose sinks spread over 150 um
@@ -292,20 +299,34 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins u_clk_mux.u_mu
 # ohm/um). On M5, where our trunks run, the same buffer needs 80 um of
 # wire a stage for that ratio, and 100 um (0.74 alone) makes up for the
 # mux and the leaves, which scale less.
+#
+# The targets allow for the routes. With the clock wires estimated at the
+# extraction's figures (flow/bod_top/config.mk), the routed top of run
+# top_clean_r3 read its registers 15 ps after the estimate and the
+# partitions' registers 9 ps before it. The top's registers aim at 672 ps
+# and the partitions' at 685 ps, so that both are routed near 686 ps and
+# at most one of them early, which the ECO's clock pass then brings to
+# its 688 ps by slower thresholds; it cannot make a tree faster.
 set ::balance_stage_wire 100
+set top_target $::env(CORE_TOP_TARGET)
+set trunk_target $::env(CORE_TRUNK_TARGET)
 set core_loads [concat $register_roots [get_pins core_trunk_root/A]]
-delay_to $core_loads [list $top_registers $core_latency] core_clk_f 685 later_branch
-delay_to $register_roots $top_registers core_clk_f 685
-delay_to [get_pins core_trunk_root/A] [get_pins u_chan*/core_clk] core_clk_f [expr {685 - $core_latency}]
+delay_to $core_loads [list $top_registers $core_latency] core_clk_f $top_target later_branch
+delay_to $register_roots $top_registers core_clk_f $top_target
+delay_to [get_pins core_trunk_root/A] [get_pins u_chan*/core_clk] core_clk_f [expr {$trunk_target - $core_latency}]
 puts [format "Core balance: top registers %.1f ps, partition registers %.1f ps" \
   [mean_arrival $top_registers core_clk_f] [expr {[mean_arrival [get_pins u_chan*/core_clk] core_clk_f] + $core_latency}]]
 
 # The mux's enable flops are clocked ahead of the mux, so each pair takes a
-# chain of about 46 balance buffers at one spot. On the global routes that
-# chain came 42 ps later than on placement estimates, and core_clk_s's pair
-# read 708.4 ps against 700 ps (run top_grt_r12d), so the pairs aim 25 ps
-# under the registers' mean.
-set ::balance_stage_wire 0
+# chain of its own. Built of single buffers at one spot, its FF/SS ratio
+# of about 0.63 put the enable flops 117 ps before the core registers' mean
+# at FF, the earliest of the tree (419.4 ps against 535.9 ps, run
+# top_clean_r3), so the chain is built of the model's stage as the core
+# tree is. On the global routes the single-buffer chain came 42 ps later
+# than on placement estimates, and core_clk_s's pair read 708.4 ps against
+# 700 ps (run top_grt_r12d), so the pairs aim 25 ps under the registers'
+# mean.
+set ::balance_stage_wire 100
 set core_mean [mean_arrival $top_registers core_clk_f]
 foreach branch {f s} {
   set enables [get_pins u_clk_mux.u_mux.enable_${branch}*/CLK]

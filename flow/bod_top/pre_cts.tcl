@@ -1,7 +1,8 @@
 # Top before the clock tree
 
-# Clock wires are estimated on M5, where the trunks run.
-set_wire_rc -clock -layer M5
+# Clock wires are estimated at the extraction's figures for the routed
+# top's clock nets (flow/bod_top/config.mk).
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
 
 # Core clock mux in SLVT
 # The mux stands ahead of every core register, and in LVT its FF/SS delay
