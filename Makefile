@@ -229,14 +229,15 @@ $(TOP_RESULTS)/5_1_grt_repaired.odb: $(TOP_RESULTS)/5_1_grt_unrepaired.odb
 	cp $@ $(TOP_RESULTS)/5_1_grt.odb
 
 # The top's ECO works on the routed top in eight passes, each at one
-# corner (scripts/eco.tcl). Extraction put the routed trees about 10%
-# faster than the global routes (core registers 686.8 ps there and 619.1 ps
-# routed, run top_route_r13), so a first pass at SS swaps the balancing
+# corner (scripts/eco.tcl). The tree step and the balance after global
+# routing leave the core branches routed at or a little under 688 ps
+# (flow/bod_top/config.mk), so a first pass at SS swaps the balancing
 # buffers to slower thresholds until the top's core registers and the
-# partitions' reach 688 ps and the lane trees 410 ps; a driver over the
-# slew limit takes a faster one. Threshold swaps for hold at FF and for
-# setup and hold at SS follow; from here on the passes at SS also hold
-# each output to the PHYs' clock edge at SS (constraints/bod_top_eco_slow.sdc).
+# partitions' reach 688 ps and the lane trees 410 ps; a driver over 300 ps
+# of slew (the library allows 320) takes a faster one.
+# Threshold swaps for hold at FF and for setup and hold at SS follow; from
+# here on the passes at SS also hold each output to the PHYs' clock edge at
+# SS (constraints/bod_top_eco_slow.sdc).
 # The paths that still miss hold at FF then take hold buffers of the LVT
 # and SLVT libraries with a 6 ps margin: the input paths into the host
 # interfaces, which also covers the later reference of the port budgets in
@@ -253,7 +254,7 @@ $(TOP_RESULTS)/5_1_grt_repaired.odb: $(TOP_RESULTS)/5_1_grt_unrepaired.odb
 # flat timing reads there (constraints/bod_top_eco_margin.sdc). Each pass
 # is a target of its own, so a changed pass restarts from there.
 TOP_SWAPS = $(foreach pass,$(1),$(abspath $(TOP_RESULTS))/5_4_eco_$(pass)_swaps.txt)
-TOP_ECO_CLOCK = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="clock slew" ECO_CORE_TARGET=688 \
+TOP_ECO_CLOCK = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="clock slew" ECO_SLEW_LIMIT=300 ECO_CORE_TARGET=688 \
   ECO_LANE_TARGET=410 RUN_LOG_NAME_STEM=5_4_eco_$(2) ECO_INPUT=$(1).odb ECO_OUTPUT=5_4_eco_$(2).odb \
   ECO_SWAP_FIXED="$(call TOP_SWAPS,$(3))" run
 TOP_ECO_FAST = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold $(if $(4),ECO_SDC=$(4)) \

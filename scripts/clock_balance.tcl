@@ -317,6 +317,7 @@ proc core_chains {} {
 # each branch's own chain loses buffers while its registers are more than
 # 8 ps late, and gains them while they are more than 8 ps early.
 proc chain_step {chain} {
+  sta::find_timing
   return [expr {([latency [get_pins [lindex $chain end]/Y] core_clk_f]
                  - [latency [get_pins [lindex $chain 0]/A] core_clk_f]) / [llength $chain]}]
 }
@@ -381,12 +382,18 @@ proc shorten_chain {name chain excess} {
   } else {
     # Stages go in adjacent pairs after the first, so that the wire between
     # the stages left on either side stays one stage long, and the last
-    # stage stays to drive the branch. Single buffers at the loads go first.
+    # stage stays to drive the branch. Single buffers at the loads go
+    # first, each counted at their own mean delay: the chain's mean, which
+    # the stages raise to about 30 ps, kept the shared chain's singles of
+    # about 15 ps against 8.7 ps of excess (run top_grt_r15a).
     set removed {}
-    while {$excess > $step / 2 && [llength $singles]} {
+    if {[llength $singles]} {
+      set single_step [chain_step $singles]
+    }
+    while {[llength $singles] && $excess > $single_step / 2} {
       lappend removed [lindex $singles end]
       set singles [lrange $singles 0 end-1]
-      set excess [expr {$excess - $step}]
+      set excess [expr {$excess - $single_step}]
     }
     set pair [expr {2 * [chain_step $stages]}]
     set index 1
