@@ -17,20 +17,20 @@ if {![info exists ::balance_parasitics]} {
 }
 
 # Mean of the shortest and longest clock tree paths of a partition clock
-# pin, rising, in the partition's slow view
-proc view_latency {pin} {
-  set file [open $::env(CHAN_VIEWS)/bod_chan_slow.lib]
+# pin, rising, in the partition's view of a corner (slow unless named)
+proc view_latency {pin {corner slow}} {
+  set file [open $::env(CHAN_VIEWS)/bod_chan_$corner.lib]
   set text [read $file]
   close $file
   set start [string first "pin(\"$pin\")" $text]
   if {$start < 0} {
-    error "no pin $pin in the partition's slow view"
+    error "no pin $pin in the partition's $corner view"
   }
   set values {}
   foreach kind {min_clock_tree_path max_clock_tree_path} {
     set at [string first "timing_type : $kind" $text $start]
     if {$at < 0} {
-      error "no $kind for $pin in the partition's slow view"
+      error "no $kind for $pin in the partition's $corner view"
     }
     regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value
     lappend values $value
@@ -39,27 +39,27 @@ proc view_latency {pin} {
 }
 
 # Latency of a clock at a register or partition clock pin at the slow
-# corner, midway between early and late, as the SDC's arrival helper
-# counts it
-proc latency {pin clock} {
+# corner, or the one named, midway between early and late, as the SDC's
+# arrival helper counts it
+proc latency {pin clock {corner slow}} {
   set vertex [lindex [$pin vertices] 0]
   set edge [::clock_arrival::active_edge $vertex]
   if {$edge eq ""} {
     set edge rise
   }
   set clocks [::clock_arrival::at_vertex $vertex $edge]
-  if {![dict exists $clocks $clock slow]} {
+  if {![dict exists $clocks $clock $corner]} {
     return ""
   }
-  return [expr {[dict get $clocks $clock slow] * 1e12}]
+  return [expr {[dict get $clocks $clock $corner] * 1e12}]
 }
 
-proc mean_arrival {pins clock} {
+proc mean_arrival {pins clock {corner slow}} {
   sta::find_timing
   set sum 0.0
   set count 0
   foreach pin $pins {
-    set arrival [latency $pin $clock]
+    set arrival [latency $pin $clock $corner]
     if {$arrival ne ""} {
       set sum [expr {$sum + $arrival}]
       incr count
@@ -71,11 +71,11 @@ proc mean_arrival {pins clock} {
   return [expr {$sum / $count}]
 }
 
-proc max_arrival {pins clock} {
+proc max_arrival {pins clock {corner slow}} {
   sta::find_timing
   set latest 0.0
   foreach pin $pins {
-    set latest [expr {max($latest, [latency $pin $clock])}]
+    set latest [expr {max($latest, [latency $pin $clock $corner])}]
   }
   return $latest
 }
