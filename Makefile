@@ -247,8 +247,12 @@ $(TOP_RESULTS)/5_1_grt_repaired.odb: $(TOP_RESULTS)/5_1_grt_unrepaired.odb
 # guides, since kept wires beside new ones left the router at about 500
 # violations. The three swap passes run once more on the new routes, the
 # first of them also bringing the partitions' lane registers in shift to
-# the top's registers on scan_clk. A last hold pass at FF reads the shift
-# constraints, whose port budgets count from scan_clk's mean. Each swap
+# the top's registers on scan_clk at SS. A last hold pass at FF reads the
+# shift constraints, whose port budgets count from scan_clk's mean; it
+# first brings the partitions' registers in shift to 5 ps after the top's
+# at FF, since the partitions' views read their latency at FF about 12 ps
+# over flat timing (run top_clean_r3), where the top's and the
+# partitions' registers stood 80 ps apart at FF. Each swap
 # pass leaves the cells of the passes before it as they are. The hold
 # passes give the paths at the partitions' pins 6 ps more margin, which
 # flat timing reads there (constraints/bod_top_eco_margin.sdc). Each pass
@@ -262,7 +266,7 @@ TOP_ECO_FAST = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold $(if $(4),E
   ECO_SWAP_FIXED="$(call TOP_SWAPS,$(3))" run
 TOP_ECO_SLOW = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="setup hold" ECO_SDC=$(TOP_ECO_SLOW_SDC) \
   RUN_LOG_NAME_STEM=5_4_eco_$(2) ECO_INPUT=$(1).odb ECO_OUTPUT=$(4).odb ECO_SWAP_FIXED="$(call TOP_SWAPS,$(3))" run
-TOP_ECO_SHIFT = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(TOP_ECO_SHIFT_SDC) \
+TOP_ECO_SHIFT = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(TOP_ECO_SHIFT_SDC) ECO_SCAN_OFFSET=5 \
   RUN_LOG_NAME_STEM=5_4_eco_shift ECO_INPUT=5_4_eco_final.odb ECO_OUTPUT=5_4_eco_shift.odb \
   ECO_SWAP_FIXED="$(call TOP_SWAPS,clock fast swap reclock refast final)" run
 # A last setup pass at SS may swap any cell on a path that misses, those of

@@ -907,30 +907,40 @@ proc balance_lanes_by_swaps {target ceiling} {
 }
 
 # Scan clock to the partitions, by threshold
-# In shift the top's registers take scan_clk through the core tree, near
-# 690 ps, while each partition's lane registers take it through the scan
-# trunk and the partition's own tree, about 70 ps earlier (run
-# top_eco_r13c). Port budgets in shift count from scan_clk's mean, so the
-# trunk and drop buffers take slower thresholds until the partitions'
-# lane registers reach the top's. In F and S scan_clk stands still, so
-# this moves nothing there.
+# In shift the top's registers take scan_clk through the core tree, while
+# each partition's lane registers take it through the scan trunk and the
+# partition's own tree. Port budgets in shift count from scan_clk's mean,
+# so the trunk and drop buffers take slower thresholds until the
+# partitions' lane registers reach the top's registers' mean plus an
+# offset (ps), within a window above it. The partitions' trees scale from
+# SS to FF by about 0.65 and the core tree by about 0.76, so the pass at
+# FF is the one that binds (run top_clean_r3: 80 ps apart at FF routed,
+# 9 ps at SS). The partition's view of the session's corner gives its
+# latency. In F and S scan_clk stands still, so this moves nothing there.
+proc scan_pin_arrival {pin} {
+  sta::find_timing
+  return [latency [get_pins $pin] scan_clk $::scan_corner]
+}
+
 proc scan_partition_arrival {ceiling} {
-  set latency [view_latency scan_clk]
-  set arrivals [lmap pin [get_pins u_chan*/scan_clk] {expr {[pin_arrival [get_full_name $pin] scan_clk] + $latency}}]
+  set latency [view_latency scan_clk $::scan_corner]
+  set arrivals [lmap pin [get_pins u_chan*/scan_clk] {expr {[scan_pin_arrival [get_full_name $pin]] + $latency}}]
   set latest [tcl::mathfunc::max {*}$arrivals]
   return [expr {$latest > $ceiling ? $latest : [tcl::mathfunc::min {*}$arrivals]}]
 }
 
-proc balance_scan_by_swaps {margin} {
+proc balance_scan_by_swaps {offset window {corner slow}} {
+  set ::scan_corner $corner
   set registers {}
   foreach pin [all_registers -clock_pins -clock scan_clk] {
     if {[get_property [get_cells -of_objects $pin] ref_name] ne "bod_chan"} {
       lappend registers $pin
     }
   }
-  set target [expr {[mean_arrival $registers scan_clk] - $margin}]
-  set ceiling [expr {$target + $margin}]
-  set order [lsort -real -index 1 [lmap pin [get_pins u_chan*/scan_clk] {list [get_full_name $pin] [pin_arrival [get_full_name $pin] scan_clk]}]]
+  set top [mean_arrival $registers scan_clk $corner]
+  set target [expr {$top + $offset}]
+  set ceiling [expr {$target + $window}]
+  set order [lsort -real -index 1 [lmap pin [get_pins u_chan*/scan_clk] {list [get_full_name $pin] [scan_pin_arrival [get_full_name $pin]]}]]
   set groups {}
   foreach entry $order {
     set net [[sta::sta_to_db_pin [get_pins [lindex $entry 0]]] getNet]
@@ -945,11 +955,11 @@ proc balance_scan_by_swaps {margin} {
       set net [[$inst findITerm A] getNet]
     }
   }
-  puts [format "Scan swap balance: top registers %.1f ps, partitions' lane registers from %.1f ps, %d buffers" \
-    [expr {$target + $margin}] [scan_partition_arrival 1e9] [llength $groups]]
+  puts [format "Scan swap balance at %s: top registers %.1f ps, partitions' lane registers from %.1f ps, %d buffers" \
+    $corner $top [scan_partition_arrival 1e9] [llength $groups]]
   lassign [swap_slower $groups [list scan_partition_arrival $ceiling] $target $ceiling] now count
-  set latency [view_latency scan_clk]
-  set arrivals [lmap pin [get_pins u_chan*/scan_clk] {expr {[pin_arrival [get_full_name $pin] scan_clk] + $latency}}]
-  puts [format "Scan swap balance: partitions' lane registers %s ps, %d swaps" \
-    [join [lmap arrival $arrivals {format %.1f $arrival}] " "] $count]
+  set latency [view_latency scan_clk $corner]
+  set arrivals [lmap pin [get_pins u_chan*/scan_clk] {expr {[scan_pin_arrival [get_full_name $pin]] + $latency}}]
+  puts [format "Scan swap balance at %s: partitions' lane registers %s ps, %d swaps" \
+    $corner [join [lmap arrival $arrivals {format %.1f $arrival}] " "] $count]
 }

@@ -328,8 +328,18 @@ if {[env_var_equals ECO_MOVES swap]} {
       $trunk_target [expr {$trunk_target + 7}]
     balance_lanes_by_swaps $::env(ECO_LANE_TARGET) [expr {$::env(ECO_LANE_TARGET) + 7}]
     if {[env_var_equals ECO_SCAN_BALANCE 1]} {
-      balance_scan_by_swaps 20
+      balance_scan_by_swaps -20 20 $::env(ECO_CORNER)
     }
+  }
+  # With ECO_SCAN_OFFSET (ps) the partitions' scan clock in shift is
+  # brought to the top's registers' mean plus that offset at this corner,
+  # within 10 ps above it: the shift pass at FF, where the partitions'
+  # trees, which scale less from SS to FF than the core tree, leave their
+  # registers early (scripts/clock_balance.tcl)
+  if {[info exists ::env(ECO_SCAN_OFFSET)]} {
+    source $::env(PROJECT_DIR)/scripts/clock_balance.tcl
+    set ::balance_parasitics ""
+    balance_scan_by_swaps $::env(ECO_SCAN_OFFSET) 10 $::env(ECO_CORNER)
   }
   # ECO_SLEW_LIMIT (ps) holds slew under the library's limit by a margin,
   # since sign-off's extraction read a few nets up to 7 ps over it where the
