@@ -335,20 +335,17 @@ foreach branch {f s} {
 
 # Scan clock to the partitions
 # In shift the top's registers take scan_clk through the core mux and the
-# core tree. The partitions' registers are brought to the same mean by
-# stages ahead of the trunk, which all four share, and each pin then to
-# the latest. The two branches meet at FF, where shift hold is at stake:
-# the partitions' own trees scale from SS to FF by about 0.65 and the core
-# tree by about 0.76, so that, met at SS, the partitions' registers came
-# about 100 ps before the top's at FF, and the port budgets, which count
-# from a mean that the partitions' registers dominate in flat timing,
-# missed hold at the host inputs by 58.1 ps there (run top_clean_r3). Met
-# at FF, the partitions' registers come after the top's at SS, where shift
-# has its 10 ns period to spare. The partition's fast view gives its
-# latency at FF.
+# core tree. The partitions' registers are brought to the same mean at SS
+# by stages ahead of the trunk, which all four share, and each pin then to
+# the latest. The partitions' own trees scale less from SS to FF than the
+# core tree, so at FF their registers come early (80 ps on the routed top
+# of run top_clean_r3); the ECO's shift pass at FF brings them to the
+# top's registers by slower thresholds, on the extracted routes. Balanced
+# at FF here on placement estimates, they came 40 to 50 ps after the top's
+# at SS and still early at FF once routed, by the trunk's estimate (run
+# top_grt_r15b).
 set ::balance_stage_wire 100
 set ::scan_latency [view_latency scan_clk]
-set ::scan_latency_fast [view_latency scan_clk fast]
 set scan_clock_pins [get_pins u_chan*/scan_clk]
 set scan_registers {}
 foreach pin [all_registers -clock_pins -clock scan_clk] {
@@ -356,26 +353,21 @@ foreach pin [all_registers -clock_pins -clock scan_clk] {
     lappend scan_registers $pin
   }
 }
-proc scan_partition_mean {pins clock {corner slow}} {
-  set latency [expr {$corner eq "fast" ? $::scan_latency_fast : $::scan_latency}]
-  return [expr {[mean_arrival $pins $clock $corner] + $latency}]
+proc scan_partition_mean {pins clock} {
+  return [expr {[mean_arrival $pins $clock] + $::scan_latency}]
 }
-proc scan_partition_latest_fast {pins clock} {
-  return [expr {[max_arrival $pins $clock fast] + $::scan_latency_fast}]
+proc scan_partition_latest {pins clock} {
+  return [expr {[max_arrival $pins $clock] + $::scan_latency}]
 }
-proc mean_arrival_fast {pins clock} {
-  return [mean_arrival $pins $clock fast]
-}
-set scan_top [mean_arrival $scan_registers scan_clk fast]
+set scan_top [mean_arrival $scan_registers scan_clk]
 set scan_root [get_pins -of_objects [get_nets scan_clk] -filter "direction==input && full_name=~scan_trunk_*"]
-delay_to $scan_root $scan_clock_pins scan_clk $scan_top scan_partition_latest_fast
-set scan_target [expr {$scan_top - $::scan_latency_fast}]
+delay_to $scan_root $scan_clock_pins scan_clk $scan_top scan_partition_latest
+set scan_target [expr {$scan_top - $::scan_latency}]
 foreach pin $scan_clock_pins {
-  delay_to $pin [list $pin] scan_clk $scan_target mean_arrival_fast
+  delay_to $pin [list $pin] scan_clk $scan_target
 }
-puts [format "Scan balance: top registers %.1f ps at FF and %.1f ps at SS, partition registers %.1f ps at FF and %.1f ps at SS" \
-  [mean_arrival $scan_registers scan_clk fast] [mean_arrival $scan_registers scan_clk] \
-  [scan_partition_mean $scan_clock_pins scan_clk fast] [scan_partition_mean $scan_clock_pins scan_clk]]
+puts [format "Scan balance: top registers %.1f ps, partition registers %.1f ps" \
+  [mean_arrival $scan_registers scan_clk] [scan_partition_mean $scan_clock_pins scan_clk]]
 
 foreach n {0 1 2 3} {
   set lane_pin [get_pins u_chan$n/lane_clk_f]
