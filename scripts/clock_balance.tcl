@@ -858,6 +858,35 @@ proc balance_core_by_swaps {target ceiling trunk_target trunk_ceiling} {
     [lsort [lmap inst [$block getInsts] {expr {[string match core_trunk_pin_* [$inst getName]] ? [$inst getName] : [continue]}}]]]
   lassign [swap_slower $groups core_chan_mean $trunk_target $trunk_ceiling] now count
   puts [format "Core swap balance: partition registers %.1f ps, %d swaps" $now $count]
+
+  # The mux's enable flops, clocked ahead of the mux on chains of their own,
+  # to 25 ps under the top's registers, as at the tree step. Routed, their
+  # chains of stages read 93 ps under that mean where the tree step's
+  # estimate read 30 ps (run top_r15), and the shared chain's swaps above
+  # do not move them.
+  set ceiling [core_top_mean]
+  foreach branch {f s} {
+    set ::swap_enables [get_pins u_clk_mux.u_mux.enable_${branch}*/CLK]
+    set ::swap_enable_clock core_clk_$branch
+    set groups {}
+    set net [[sta::sta_to_db_pin [lindex $::swap_enables 0]] getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {![string match clkbalance_* [$inst getName]]} break
+      lappend groups [list [$inst getName]]
+      set net [[$inst findITerm A] getNet]
+    }
+    set before [enable_mean]
+    lassign [swap_slower $groups enable_mean [expr {$ceiling - 25}] $ceiling] now count
+    puts [format "Core swap balance: enable flops of core_clk_%s from %.1f ps to %.1f ps (%d chain buffers), %d swaps" \
+      $branch $before $now [llength $groups] $count]
+  }
+}
+
+proc enable_mean {} {
+  return [mean_arrival $::swap_enables $::swap_enable_clock]
 }
 
 proc lane_partition_mean {n set_point} {
