@@ -228,18 +228,19 @@ $(TOP_RESULTS)/5_1_grt_repaired.odb: $(TOP_RESULTS)/5_1_grt_unrepaired.odb
 	  GRT_REPAIR_OUTPUT=5_1_grt_repaired.odb RUN_LOG_NAME_STEM=5_1_grt_repair_fast run
 	cp $@ $(TOP_RESULTS)/5_1_grt.odb
 
-# The top's ECO works on the routed top in eight passes, each at one
+# The top's ECO works on the routed top in nine passes, each at one
 # corner (scripts/eco.tcl). The tree step and the balance after global
 # routing leave the core branches routed at or a little under 688 ps
 # (flow/bod_top/config.mk), so a first pass at SS swaps the balancing
 # buffers to slower thresholds until the top's core registers and the
-# partitions' reach 688 ps and the lane trees 410 ps; a driver over 300 ps
-# of slew (the library allows 320) takes a faster one.
-# Threshold swaps for hold at FF and for setup and hold at SS follow; from
+# partitions' reach 688 ps, the core mux's enable flops 25 ps under the
+# registers and the lane trees 410 ps; a driver over 300 ps of slew (the
+# library allows 320) takes a faster one. Threshold swaps for hold at FF and for setup and hold at SS follow; from
 # here on the passes at SS also hold each output to the PHYs' clock edge at
 # SS (constraints/bod_top_eco_slow.sdc).
-# The paths that still miss hold at FF then take hold buffers of the LVT
-# and SLVT libraries with a 6 ps margin: the input paths into the host
+# Hold buffers at SS are then placed, unrouted, where swaps left hold
+# short at SS. The paths that still miss hold at FF then take hold
+# buffers of the LVT and SLVT libraries with a 6 ps margin: the input paths into the host
 # interfaces, which also covers the later reference of the port budgets in
 # shift, and every host and DFI output, held to the PHYs' clock edge at FF
 # (constraints/bod_top_eco_fast.sdc); clock sinks far from their leaf move
@@ -284,7 +285,15 @@ TOP_ECO_TRIM = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR=setup ECO_SDC=$(
 TOP_ECO_ROUTE = $(ECO) ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(TOP_ECO_FAST_SDC) ECO_CLOCK_FAR=50 \
   ECO_REROUTE_ALL=1 ECO_HOLD_LIBRARIES="*INVBUF_LVT* *INVBUF_SLVT*" ECO_HOLD_BUFFER_PERCENT=20 \
   ECO_PORT_HOLD_VT=SL ECO_PORT_HOLD_ROUNDS=4 ECO_PORT_BUFFER=BUFx4_ASAP7_75t_SL \
-  RUN_LOG_NAME_STEM=5_4_eco_route ECO_INPUT=5_4_eco_swap.odb ECO_OUTPUT=5_4_eco_route.odb run
+  RUN_LOG_NAME_STEM=5_4_eco_route ECO_INPUT=5_4_eco_slowhold.odb ECO_OUTPUT=5_4_eco_route.odb run
+# Hold at SS ahead of the routed pass, by delay cells of the faster
+# thresholds, placed only: the routed pass routes every net again. On run
+# top_r15 the scan inputs into partition 3's pins missed hold by 52.1 ps at
+# SS and 16.1 ps at FF after the clock pass had brought the partitions'
+# core pins 24 ps later, and repair at FF alone would leave them short.
+TOP_ECO_SLOWHOLD = $(ECO) ECO_CORNER=slow ECO_REPAIR=hold ECO_SDC=$(TOP_ECO_SLOW_SDC) ECO_ROUTE=0 \
+  ECO_HOLD_LIBRARIES="*INVBUF_LVT* *INVBUF_SLVT*" RUN_LOG_NAME_STEM=5_4_eco_slowhold \
+  ECO_INPUT=5_4_eco_swap.odb ECO_OUTPUT=5_4_eco_slowhold.odb run
 # The passes after the first at FF read the flow's or the shift
 # constraints with the PHYs' output hold and a margin at the partitions'
 # pins, and those at SS the flow's with the PHYs' output setup.
@@ -302,7 +311,10 @@ $(TOP_ECO)_fast.odb: $(TOP_ECO)_clock.odb
 $(TOP_ECO)_swap.odb: $(TOP_ECO)_fast.odb $(TOP_ECO_SLOW_SDC)
 	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_SLOW,5_4_eco_fast,swap,clock fast,5_4_eco_swap) RUN_LOG_NAME_STEM=5_4_eco_swap_extract
 	$(TOP) ECO_HOLD_MARGIN=3 $(call TOP_ECO_SLOW,5_4_eco_fast,swap,clock fast,5_4_eco_swap)
-$(TOP_ECO)_route.odb: $(TOP_ECO)_swap.odb $(TOP_ECO_FAST_SDC) $(TOP_ECO_MARGIN_SDC)
+$(TOP_ECO)_slowhold.odb: $(TOP_ECO)_swap.odb $(TOP_ECO_SLOW_SDC)
+	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_SLOWHOLD) RUN_LOG_NAME_STEM=5_4_eco_slowhold_extract
+	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_SLOWHOLD)
+$(TOP_ECO)_route.odb: $(TOP_ECO)_slowhold.odb $(TOP_ECO_FAST_SDC) $(TOP_ECO_MARGIN_SDC)
 	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_ROUTE) RUN_LOG_NAME_STEM=5_4_eco_route_extract
 	$(TOP) NUM_CORES=$(TOP_ECO_CORES) ECO_HOLD_MARGIN=6 $(TOP_ECO_ROUTE)
 $(TOP_ECO)_reclock.odb: $(TOP_ECO)_route.odb
