@@ -476,9 +476,11 @@ partitions     a trunk above the partition row: one BUFx16f at its centre,
 SRAMs          each clock pin has a copy of its nearest leaf buffer, placed
                beside that leaf and fed from its input, so the SRAM is clocked
                at the leaves' level
-top registers  the builder's tree. A leaf whose input is over 75 ps of slew
-               at SS gets a repeater halfway from its driver, and a leaf over
-               75 ps at its sinks is split, again until none is over
+top registers  the builder's tree. A buffer above the leaves that stands over
+               60 um from the centre of its loads moves halfway towards it.
+               A leaf whose input is over 75 ps of slew at SS gets a
+               repeater halfway from its driver, and a leaf over 75 ps at
+               its sinks is split, again until none is over
                (``scripts/clock_balance.tcl``)
 partition      a trunk of BUFx12f at most 50 um apart from the east scan port
 scan pins      along the strip, with two buffers down each channel to the
@@ -487,36 +489,46 @@ scan pins      along the strip, with two buffers down each channel to the
 
 The partitions' registers lie behind their pins by the partition's own
 latency, the mean of the shortest and longest clock tree paths in its slow
-view (about 180 ps on the global routes). One chain of buffers right after
-the mux delays both branches together until the later one is 15 ps under
-the PHY's 700 ps at the slow corner, and a short chain of its own brings
-the earlier branch to the same figure. Most of the delay is thereby common
-to both branches, so the clock's OCV on it cancels on paths between the top
-and the partitions. With separate chains of about 600 ps, every such path
-paid the derate on them, and the tree step's hold repair inserted 6,393
-buffers (run ``top_cts_r11a``). Each lane pin is delayed until its
-partition's registers are 15 ps under 420 ps, and each DFI slice until its
-registers meet them. The enable flops of each clock mux run ahead of the
-mux, and they are delayed to the mean of the registers behind it
-(``scripts/clock_balance.tcl``).
+view (about 172 ps). One chain right after the mux delays both branches
+together until the later one reaches its target at the slow corner, and a
+short chain of its own brings the earlier branch to its target. Most of
+the delay is thereby common to both branches, so the clock's OCV on it
+cancels on paths between the top and the partitions. With separate chains
+of about 600 ps, every such path paid the derate on them, and the tree
+step's hold repair inserted 6,393 buffers (run ``top_cts_r11a``). The
+chains are built of the PHYs' model stage, a BUFx12f driving 100 um of
+clock wire to the next, so that the core tree scales from SS to FF as the
+model does (about 0.72); single buffers at the loads take the last part
+of a stage. The enable flops of each clock mux run ahead of the mux, on
+chains of the same stages, and are delayed to 25 ps under the mean of the
+registers behind it. Each lane pin is delayed until its partition's
+registers are 15 ps under 420 ps, and each DFI slice until its registers
+meet them (``scripts/clock_balance.tcl``).
 
-The tree step works on placement estimates. After global routing the
-chains are measured on the routes (``scripts/core_rebalance.tcl``).
+The tree step works on placement estimates, with the clock wires at the
+figures that extraction gave the routed top's clock nets, 23 ohm and
+0.176 fF a um (``flow/bod_top/config.mk``). At M5's own figures the
+estimate read the top's registers 52 ps before the extraction; at these
+it read them 15 ps before it and the partitions' registers 9 ps after it
+(run ``top_clean_r3``). The core targets allow for that: 672 ps for the
+top's registers and 685 ps for the partitions'. The global routes' own
+estimate reads a 100 um stage at 66 ps against 48 ps extracted, so after
+global routing the chains are balanced again on the same placement
+estimate and targets (``scripts/core_rebalance.tcl``): while both
+branches are more than 8 ps late, the shared chain loses single buffers,
+each counted at its own delay, or pairs of stages, and then each branch's
+own chain loses or gains buffers until it is within 8 ps of its target.
 Timing is repaired there on the routes' own parasitics, with the
 constraints read on them (``scripts/grt_repair.tcl``, one corner a pass),
 not by the flow's repair at global routing: that one times the ports
 against the registers that the constraints named at the tree step, and
 the routes move those registers away from the mean (78 ps in the
 partition's run 12). The partition's ungated registers are balanced
-again there as at the tree step. At the top this step is not yet in the
-flow, and its repair waits for the ECO. While
-both branches are more than 8 ps late, the shared chain loses buffers, and
-then each branch's own chain loses or gains buffers until it is within 8 ps
-of its target. The ECO does the same on the routed tree. With both corners
-loaded, the generated clock of a DFI slice takes the fast corner's arc
-through the partition, so its latency at SS reads 56 ps short. The slice is
-therefore measured from the partition's ``lane_clk_io`` pin down, and the
-pin's arrival is rebuilt from the ``lane_clk_f`` pin and the view's arc.
+again there as at the tree step. With both corners loaded, the generated
+clock of a DFI slice takes the fast corner's arc through the partition,
+so its latency at SS reads 56 ps short. The slice is therefore measured
+from the partition's ``lane_clk_io`` pin down, and the pin's arrival is
+rebuilt from the ``lane_clk_f`` pin and the view's arc.
 
 Partition pin budgets
 ---------------------
@@ -906,19 +918,20 @@ In the partition the first pass repairs hold at FF and the second setup and
 hold at SS, both with the flow's hold margin of 2 ps.
 
 At the top a pass at SS comes first and brings the clock trees to their
-targets. Extraction puts the routed trees about 10% faster than the global
-routes do: the top's core registers read 686.8 ps on the global routes and
-619.1 ps routed in run top_route_r13, and the DFI slices about 401 and
-359 ps. Because the partitions' share of the core insertion comes from
-their views and does not shrink, the partitions' registers then sat 29 ps
-after the top's, which cost hold into the partitions' pins at FF. The
-balancing chains and the upper levels of the top's register tree take
-slower thresholds until the top's core registers and the partitions' both
-reach 688 ps at SS, and the lane chains and each DFI slice's chain until
-the lane trees reach 410 ps. The shared chain moves both core branches,
-and the branch chains move one. A driver whose net is over the slew limit
-takes a faster threshold in the same pass. Hold at FF and then setup and
-hold at SS follow, with a hold margin of 3 ps.
+targets on the extraction. The tree step leaves the core branches routed
+at or under their targets, since threshold swaps can only slow a tree: in
+run ``top_r15`` the top's registers read 668.8 ps and the partitions'
+643.5 ps routed. The balancing chains and the upper levels of the top's
+register tree take slower thresholds until the top's core registers and
+the partitions' both reach 688 ps at SS, the enable flops of the core
+mux 25 ps under the top's registers, and the lane chains and each DFI
+slice's chain until the lane trees reach 410 ps. The shared chain moves
+both core branches, and the branch chains move one. A driver whose net is
+over 300 ps of slew takes a faster threshold in the same pass. Hold at FF
+and then setup and hold at SS follow, with a hold margin of 3 ps. Where
+swaps leave hold short at SS, as at the scan inputs into partition 3 once
+its core pin came 24 ps later, a pass at SS places delay cells of the
+faster thresholds, which the routed pass then routes.
 
 The host interfaces' input paths then still missed hold at FF, through an
 RVT hold buffer and an RVT buffer into an RVT register, so one pass puts in
@@ -933,7 +946,14 @@ in four iterations (7,988, 703, 285, 0). The three swap passes then run
 again on the new routes. Their clock pass also brings the partitions'
 lane registers in shift to the top's registers on ``scan_clk``, by slower
 thresholds on the scan trunk, which only shift uses. A last hold pass at
-FF reads the shift constraints.
+FF reads the shift constraints. It first brings the partitions' registers
+in shift to 5 ps after the top's at FF by slower thresholds on the scan
+trunk: the partitions' own trees scale from SS to FF by about 0.65 and
+the core tree by about 0.76, so that, met at SS, the partitions'
+registers came 80 ps before the top's at FF on the routed top of run
+``top_clean_r3``, and flat timing, whose port budgets in shift count from
+a mean that the partitions' registers dominate, missed hold at the host
+inputs there.
 
 Our trees are faster at FF, against their SS delay, than the tree that
 the PHYs' FF insertion is derived from (``doc/interface.rst``): the top's

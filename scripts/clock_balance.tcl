@@ -952,14 +952,27 @@ proc scan_pin_arrival {pin} {
 }
 
 proc scan_partition_arrival {ceiling} {
+  # With a hold floor (ps), a step that leaves hold into the partitions'
+  # pins under it counts as past the ceiling and is taken back: the later
+  # scan clock at a partition's pins costs hold on the paths into them,
+  # and at FF on run top_r15 it left the DFI slices' paths into partition
+  # 0's lane_rddata pins 32.8 ps short, past what swaps could mend.
+  if {$::scan_hold_floor ne ""} {
+    set path [lindex [find_timing_paths -path_delay min -to $::scan_hold_pins] 0]
+    if {$path ne "" && [get_property $path slack] < $::scan_hold_floor} {
+      return 1e9
+    }
+  }
   set latency [view_latency scan_clk $::scan_corner]
   set arrivals [lmap pin [get_pins u_chan*/scan_clk] {expr {[scan_pin_arrival [get_full_name $pin]] + $latency}}]
   set latest [tcl::mathfunc::max {*}$arrivals]
   return [expr {$latest > $ceiling ? $latest : [tcl::mathfunc::min {*}$arrivals]}]
 }
 
-proc balance_scan_by_swaps {offset window {corner slow}} {
+proc balance_scan_by_swaps {offset window {corner slow} {hold_floor ""}} {
   set ::scan_corner $corner
+  set ::scan_hold_floor ""
+  set ::scan_hold_pins [get_pins -of_objects [get_cells u_chan*] -filter "direction == input"]
   set registers {}
   foreach pin [all_registers -clock_pins -clock scan_clk] {
     if {[get_property [get_cells -of_objects $pin] ref_name] ne "bod_chan"} {
@@ -986,7 +999,9 @@ proc balance_scan_by_swaps {offset window {corner slow}} {
   }
   puts [format "Scan swap balance at %s: top registers %.1f ps, partitions' lane registers from %.1f ps, %d buffers" \
     $corner $top [scan_partition_arrival 1e9] [llength $groups]]
+  set ::scan_hold_floor $hold_floor
   lassign [swap_slower $groups [list scan_partition_arrival $ceiling] $target $ceiling] now count
+  set ::scan_hold_floor ""
   set latency [view_latency scan_clk $corner]
   set arrivals [lmap pin [get_pins u_chan*/scan_clk] {expr {[scan_pin_arrival [get_full_name $pin]] + $latency}}]
   puts [format "Scan swap balance at %s: partitions' lane registers %s ps, %d swaps" \

@@ -333,13 +333,14 @@ if {[env_var_equals ECO_MOVES swap]} {
   }
   # With ECO_SCAN_OFFSET (ps) the partitions' scan clock in shift is
   # brought to the top's registers' mean plus that offset at this corner,
-  # within 10 ps above it: the shift pass at FF, where the partitions'
+  # within 10 ps above it, as far as hold into the partitions' pins stays
+  # over the hold margin: the shift pass at FF, where the partitions'
   # trees, which scale less from SS to FF than the core tree, leave their
   # registers early (scripts/clock_balance.tcl)
   if {[info exists ::env(ECO_SCAN_OFFSET)]} {
     source $::env(PROJECT_DIR)/scripts/clock_balance.tcl
     set ::balance_parasitics ""
-    balance_scan_by_swaps $::env(ECO_SCAN_OFFSET) 10 $::env(ECO_CORNER)
+    balance_scan_by_swaps $::env(ECO_SCAN_OFFSET) 10 $::env(ECO_CORNER) $::env(ECO_HOLD_MARGIN)
   }
   # ECO_SLEW_LIMIT (ps) holds slew under the library's limit by a margin,
   # since sign-off's extraction read a few nets up to 7 ps over it where the
