@@ -228,7 +228,7 @@ $(TOP_RESULTS)/5_1_grt_repaired.odb: $(TOP_RESULTS)/5_1_grt_unrepaired.odb
 	  GRT_REPAIR_OUTPUT=5_1_grt_repaired.odb RUN_LOG_NAME_STEM=5_1_grt_repair_fast run
 	cp $@ $(TOP_RESULTS)/5_1_grt.odb
 
-# The top's ECO works on the routed top in nine passes, each at one
+# The top's ECO works on the routed top in ten passes, each at one
 # corner (scripts/eco.tcl). The tree step and the balance after global
 # routing leave the core branches routed at or a little under 688 ps
 # (flow/bod_top/config.mk), so a first pass at SS swaps the balancing
@@ -270,13 +270,17 @@ TOP_ECO_SLOW = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="setup hold" ECO
 TOP_ECO_SHIFT = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(TOP_ECO_SHIFT_SDC) ECO_SCAN_OFFSET=5 \
   RUN_LOG_NAME_STEM=5_4_eco_shift ECO_INPUT=5_4_eco_final.odb ECO_OUTPUT=5_4_eco_shift.odb \
   ECO_SWAP_FIXED="$(call TOP_SWAPS,clock fast swap reclock refast final)" run
-# A last setup pass at SS may swap any cell on a path that misses, those of
-# the earlier passes too: on run top_clean_r3 two host_b input paths missed
+# A hold pass at FF then holds the host inputs 5 ps longer for flat
+# timing (constraints/bod_top_eco_host.sdc), and may swap any cell. A last
+# setup pass at SS may swap any cell on a path that misses, those of the
+# earlier passes too: on run top_clean_r3 two host_b input paths missed
 # setup at SS by 3.7 and 0.7 ps with 29 ps of hold left at FF, behind delay
 # cells that an earlier pass had left at a slower threshold. Hold at FF is
 # judged by sign-off.
+TOP_ECO_HOST = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(TOP_ECO_HOST_SDC) \
+  RUN_LOG_NAME_STEM=5_4_eco_host ECO_INPUT=5_4_eco_shift.odb ECO_OUTPUT=5_4_eco_host.odb run
 TOP_ECO_TRIM = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR=setup ECO_SDC=$(TOP_ECO_SLOW_SDC) \
-  RUN_LOG_NAME_STEM=5_4_eco_trim ECO_INPUT=5_4_eco_shift.odb ECO_OUTPUT=5_4_eco.odb run
+  RUN_LOG_NAME_STEM=5_4_eco_trim ECO_INPUT=5_4_eco_host.odb ECO_OUTPUT=5_4_eco.odb run
 # The routed pass's hold buffers are of the faster thresholds: the outputs'
 # hold delay at FF costs about twice as much at SS in the slowest one. On
 # the port paths (host inputs, every output) its delay cells are swapped to
@@ -301,6 +305,7 @@ TOP_ECO_FAST_SDC = $(CURDIR)/constraints/bod_top_eco_fast.sdc
 TOP_ECO_SLOW_SDC = $(CURDIR)/constraints/bod_top_eco_slow.sdc
 TOP_ECO_SHIFT_SDC = $(CURDIR)/constraints/bod_top_eco_shift.sdc
 TOP_ECO_MARGIN_SDC = $(CURDIR)/constraints/bod_top_eco_margin.sdc
+TOP_ECO_HOST_SDC = $(CURDIR)/constraints/bod_top_eco_host.sdc
 TOP_ECO = $(TOP_RESULTS)/5_4_eco
 $(TOP_ECO)_clock.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(CHAN_ABSTRACT)
 	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_CLOCK,5_3_fillcell,clock,) RUN_LOG_NAME_STEM=5_4_eco_clock_extract
@@ -329,7 +334,10 @@ $(TOP_ECO)_final.odb: $(TOP_ECO)_refast.odb
 $(TOP_ECO)_shift.odb: $(TOP_ECO)_final.odb $(TOP_ECO_SHIFT_SDC)
 	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_SHIFT) RUN_LOG_NAME_STEM=5_4_eco_shift_extract
 	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_SHIFT)
-$(TOP_ECO).odb: $(TOP_ECO)_shift.odb
+$(TOP_ECO)_host.odb: $(TOP_ECO)_shift.odb $(TOP_ECO_HOST_SDC)
+	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_HOST) RUN_LOG_NAME_STEM=5_4_eco_host_extract
+	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_HOST)
+$(TOP_ECO).odb: $(TOP_ECO)_host.odb
 	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_TRIM) RUN_LOG_NAME_STEM=5_4_eco_trim_extract
 	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_TRIM)
 	cp $@ $(TOP_RESULTS)/5_route.odb
