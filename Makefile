@@ -270,14 +270,15 @@ TOP_ECO_SLOW = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR="setup hold" ECO
 TOP_ECO_SHIFT = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(TOP_ECO_SHIFT_SDC) ECO_SCAN_OFFSET=5 \
   RUN_LOG_NAME_STEM=5_4_eco_shift ECO_INPUT=5_4_eco_final.odb ECO_OUTPUT=5_4_eco_shift.odb \
   ECO_SWAP_FIXED="$(call TOP_SWAPS,clock fast swap reclock refast final)" run
-# A hold pass at FF then holds the host inputs 5 ps longer for flat
-# timing (constraints/bod_top_eco_host.sdc), and may swap any cell. A last
+# A hold pass at FF then holds the host inputs 15 ps longer for flat
+# timing in shift (constraints/bod_top_eco_host.sdc), and may swap any cell
+# on the path, the delay cells behind an input's RVT buffer too. A last
 # setup pass at SS may swap any cell on a path that misses, those of the
 # earlier passes too: on run top_clean_r3 two host_b input paths missed
 # setup at SS by 3.7 and 0.7 ps with 29 ps of hold left at FF, behind delay
 # cells that an earlier pass had left at a slower threshold. Hold at FF is
 # judged by sign-off.
-TOP_ECO_HOST = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(TOP_ECO_HOST_SDC) \
+TOP_ECO_HOST = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_HOLD_PATH=1 ECO_SDC=$(TOP_ECO_HOST_SDC) \
   RUN_LOG_NAME_STEM=5_4_eco_host ECO_INPUT=5_4_eco_shift.odb ECO_OUTPUT=5_4_eco_host.odb run
 TOP_ECO_TRIM = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR=setup ECO_SDC=$(TOP_ECO_SLOW_SDC) \
   RUN_LOG_NAME_STEM=5_4_eco_trim ECO_INPUT=5_4_eco_host.odb ECO_OUTPUT=5_4_eco.odb run

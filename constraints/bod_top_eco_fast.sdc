@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] bod_top_flow.sdc]
 # (lane) after the clock pins at SS, and at FF as late as a tree of our own
 # stages that gives those figures at SS: 502.1 ps and 300.7 ps (Aubisque-BOD
 # interface, Port timing). Our trees are faster at FF than that tree (the
-# core tree 434 ps for 689 ps at SS, run top_route_r13d), so each output is
+# core tree over both levels 473.9 ps for 696.1 ps at SS, run top_r15), so each output is
 # also held, at FF, to the PHYs' clock edge with no budget of its own.
 # The PHYs' registers are virtual clocks of their own, so that these hold
 # budgets stand beside the mode's budgets instead of replacing them.

@@ -956,9 +956,9 @@ a mean that the partitions' registers dominate, missed hold at the host
 inputs there.
 
 Our trees are faster at FF, against their SS delay, than the tree that
-the PHYs' FF insertion is derived from (``doc/interface.rst``): the top's
-core tree gives 434 ps at FF for 689 ps at SS. So from the routed pass on,
-the FF passes also hold every host and DFI output to the PHYs' clock edge
+the PHYs' FF insertion is derived from (Aubisque-BOD interface, Port
+timing): the core tree gives 473.9 ps at FF for 696.1 ps at SS over both
+levels (run ``top_r15``). So from the routed pass on, the FF passes also hold every host and DFI output to the PHYs' clock edge
 at FF (502.1 and 300.7 ps, with 10 ps of margin), and the SS passes hold
 every output to the PHYs' edge at SS (700 and 420 ps), each through a
 virtual clock beside the mode's budgets (``constraints/bod_top_eco_fast.sdc``

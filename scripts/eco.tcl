@@ -240,6 +240,23 @@ proc eco_swap_hold {margin} {
           lappend candidates $outputs
         }
       }
+      # With ECO_HOLD_PATH=1 the other cells of the path follow the driver,
+      # from the endpoint back: a host input's path starts at a port and
+      # ends behind a buffer that is already RVT, so that neither its driver
+      # nor a launching register can be swapped, while its delay cells
+      # upstream can (run top_r15: 2 host inputs left 0.8 ps short).
+      if {[env_var_equals ECO_HOLD_PATH 1]} {
+        set named [lmap pin $candidates {get_full_name $pin}]
+        set upstream {}
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+          if {[get_full_name $pin] in $named} continue
+          if {[get_property [get_cells -of_objects $pin] is_hierarchical]} continue
+          lappend upstream $pin
+        }
+        set candidates [linsert $candidates 1 {*}[lreverse $upstream]]
+      }
       foreach pin $candidates {
         set cell [get_cells -of_objects $pin]
         if {[eco_clock_cell $cell] || [info exists ::eco_swap_fixed([string map {\\ {}} [get_full_name $cell]])]} continue
