@@ -228,7 +228,7 @@ $(TOP_RESULTS)/5_1_grt_repaired.odb: $(TOP_RESULTS)/5_1_grt_unrepaired.odb
 	  GRT_REPAIR_OUTPUT=5_1_grt_repaired.odb RUN_LOG_NAME_STEM=5_1_grt_repair_fast run
 	cp $@ $(TOP_RESULTS)/5_1_grt.odb
 
-# The top's ECO works on the routed top in ten passes, each at one
+# The top's ECO works on the routed top in twelve passes, each at one
 # corner (scripts/eco.tcl). The tree step and the balance after global
 # routing leave the core branches routed at or a little under 688 ps
 # (flow/bod_top/config.mk), so a first pass at SS swaps the balancing
@@ -280,8 +280,12 @@ TOP_ECO_SHIFT = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(
 # judged by sign-off.
 TOP_ECO_HOST = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_HOLD_PATH=1 ECO_SDC=$(TOP_ECO_HOST_SDC) \
   RUN_LOG_NAME_STEM=5_4_eco_host ECO_INPUT=5_4_eco_shift.odb ECO_OUTPUT=5_4_eco_host.odb run
+# A hold pass at FF in shift likewise holds the core chains' scan inputs
+# 10 ps longer (constraints/bod_top_eco_scan.sdc).
+TOP_ECO_SCAN = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_HOLD_PATH=1 ECO_SDC=$(TOP_ECO_SCAN_SDC) \
+  RUN_LOG_NAME_STEM=5_4_eco_scan ECO_INPUT=5_4_eco_host.odb ECO_OUTPUT=5_4_eco_scan.odb run
 TOP_ECO_TRIM = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR=setup ECO_SDC=$(TOP_ECO_SLOW_SDC) \
-  RUN_LOG_NAME_STEM=5_4_eco_trim ECO_INPUT=5_4_eco_host.odb ECO_OUTPUT=5_4_eco.odb run
+  RUN_LOG_NAME_STEM=5_4_eco_trim ECO_INPUT=5_4_eco_scan.odb ECO_OUTPUT=5_4_eco.odb run
 # The routed pass's hold buffers are of the faster thresholds: the outputs'
 # hold delay at FF costs about twice as much at SS in the slowest one. On
 # the port paths (host inputs, every output) its delay cells are swapped to
@@ -307,6 +311,7 @@ TOP_ECO_SLOW_SDC = $(CURDIR)/constraints/bod_top_eco_slow.sdc
 TOP_ECO_SHIFT_SDC = $(CURDIR)/constraints/bod_top_eco_shift.sdc
 TOP_ECO_MARGIN_SDC = $(CURDIR)/constraints/bod_top_eco_margin.sdc
 TOP_ECO_HOST_SDC = $(CURDIR)/constraints/bod_top_eco_host.sdc
+TOP_ECO_SCAN_SDC = $(CURDIR)/constraints/bod_top_eco_scan.sdc
 TOP_ECO = $(TOP_RESULTS)/5_4_eco
 $(TOP_ECO)_clock.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(CHAN_ABSTRACT)
 	$(TOP) ECO_EXTRACT_ONLY=1 $(call TOP_ECO_CLOCK,5_3_fillcell,clock,) RUN_LOG_NAME_STEM=5_4_eco_clock_extract
@@ -338,7 +343,10 @@ $(TOP_ECO)_shift.odb: $(TOP_ECO)_final.odb $(TOP_ECO_SHIFT_SDC)
 $(TOP_ECO)_host.odb: $(TOP_ECO)_shift.odb $(TOP_ECO_HOST_SDC)
 	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_HOST) RUN_LOG_NAME_STEM=5_4_eco_host_extract
 	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_HOST)
-$(TOP_ECO).odb: $(TOP_ECO)_host.odb
+$(TOP_ECO)_scan.odb: $(TOP_ECO)_host.odb $(TOP_ECO_SCAN_SDC)
+	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_SCAN) RUN_LOG_NAME_STEM=5_4_eco_scan_extract
+	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_SCAN)
+$(TOP_ECO).odb: $(TOP_ECO)_scan.odb
 	$(TOP) ECO_EXTRACT_ONLY=1 $(TOP_ECO_TRIM) RUN_LOG_NAME_STEM=5_4_eco_trim_extract
 	$(TOP) ECO_HOLD_MARGIN=3 $(TOP_ECO_TRIM)
 	cp $@ $(TOP_RESULTS)/5_route.odb
