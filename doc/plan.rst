@@ -945,15 +945,26 @@ pass keeps every net's guides and routes every net again, which converged
 in four iterations (7,988, 703, 285, 0). The three swap passes then run
 again on the new routes. Their clock pass also brings the partitions'
 lane registers in shift to the top's registers on ``scan_clk``, by slower
-thresholds on the scan trunk, which only shift uses. A last hold pass at
-FF reads the shift constraints. It first brings the partitions' registers
-in shift to 5 ps after the top's at FF by slower thresholds on the scan
-trunk: the partitions' own trees scale from SS to FF by about 0.65 and
-the core tree by about 0.76, so that, met at SS, the partitions'
-registers came 80 ps before the top's at FF on the routed top of run
-``top_clean_r3``, and flat timing, whose port budgets in shift count from
-a mean that the partitions' registers dominate, missed hold at the host
-inputs there.
+thresholds on the scan trunk, which only shift uses. A hold pass at FF
+then reads the shift constraints. It first brings the partitions'
+registers in shift towards 5 ps after the top's at FF by slower
+thresholds on the scan trunk, and stops where hold into the partitions'
+pins would fall under its margin: the partitions' own trees scale from SS
+to FF by about 0.65 and the core tree by about 0.76, so that, met at SS,
+the partitions' registers came 80 ps before the top's at FF on the routed
+top of run ``top_clean_r3``. In run ``top_r15`` the pass brought them
+from 485.1 ps to between 487.6 and 544.1 ps, against the top's 550.0 ps.
+
+Flat timing counts the port budgets in shift from a mean that the
+partitions' lane registers dominate, and which at FF comes before the
+core registers behind the host inputs and the core scan inputs. Two more
+hold passes at FF therefore hold the host inputs 15 ps longer under F's
+constraints (``constraints/bod_top_eco_host.sdc``) and the core chains'
+scan inputs 20 ps longer under the shift constraints
+(``bod_top_eco_scan.sdc``). Their swaps may take any cell of the path
+(``ECO_HOLD_PATH=1``), since an input's path ends behind a buffer that is
+already RVT. A last pass at SS repairs setup, and may swap any cell on a
+path that misses, those of the earlier passes too.
 
 Our trees are faster at FF, against their SS delay, than the tree that
 the PHYs' FF insertion is derived from (Aubisque-BOD interface, Port

@@ -56,3 +56,6 @@ top_route_r13g,bod_top,finish,-43.8,-,3.1,0,0,-,32640,"not a sign-off: slack and
 top_route_r13h,bod_top,finish,2.8,0,4.0,0,0,-,31902,"SIGNOFF PASS (whole run recorded at c212479; 29 passed); ECO of commit 6ffdc74 from run 13f's ECO inputs: as run 13g with the host inputs held 10 ps longer at FF; four repair rounds (1246/3673/488/2 SLVT swaps; no RVT delay cell left on the port paths); every net routed again (7932/795/346/1/0 in 71 min on 10 threads); SLVT 22.9%; port check FF hold met, F SS output setup -37.5 ps host and -17.5 ps DFI (three outputs short); flat: every register path and F at SS met, shift FF hold -20.0 ps at 447 host input endpoints; clock trees, final layout and top scan shift pass"
 chan_clean_r2,bod_chan,finish,0.8,0,2.0,0,0,9427.7,44745,"SIGNOFF PASS under --release in make signoff from a clean clone (745b228); run 13's partition but for 69 hold swaps at FF where run 13 had 48 (21 flops RVT where run 13 has LVT); views equal to run 13's; detailed routing 2 h 16 min on 10 threads (18442 ... 0)"
 top_clean_r2,bod_top,finish,2.8,0,4.0,0,0,-,31902,"SIGNOFF PASS under --release in make signoff from a clean clone (745b228; 30 passed); databases equal to run 13h's from the global route to 6_final.odb and the final netlist; port check F SS -37.5/-17.5 ps; flat shift FF hold -20.0 ps at 447 host input endpoints"
+chan_clean_r3,bod_chan,finish,2.0,0,2.1,0,0,9391.4,44538,"SIGNOFF PASS under --release (28 checks) in the third make signoff from a clean clone (ECO of commit 56e86db), and again at 7c65fd9; the partition with the RTL repairs"
+top_clean_r3,bod_top,finish,3.1,0,2.3,0,0,-,32062,"SIGNOFF FAIL under --release (27 passed): clock port skew 71.6 ps in F, slew 331.5 ps on one net, record (wire length +2.7%); own: core tree 711.2 ps mean with 102.9 to 181.4 ps of skew, flat hold at FF -7.3 ps in F and -58.1 ps in shift; port check passed"
+top_r15,bod_top,finish,27.1,0,3.6,0,0,4806.3,32241,"tree built again from top_clean_r3's placement at c1de0a6/ad64e10 on chan_clean_r3's views; routed 0 violations (34.6 min, 8 threads); ECO of twelve passes; SIGNOFF PASS with --record at 7c65fd9 (29 checks, port skew 40.5 ps); own checks 16 of 17: flat core 696.1 ps mean, 62.2 ps skew at SS and 70.6 ps at FF, F and S hold at FF 2.1 ps, shift hold at FF -21.8 ps at scan_in[27]"
