@@ -79,9 +79,8 @@ Closed:
 - Hold at FF across the hierarchy in F and S.
 - The RTL repairs, with a test each that fails on the sources before them
   (bench, coverage and mutants pass at both levels).
-- CI in a fresh clone at commit `8994698`: 14 checks in 16 min 32 s on
-  four cores with an empty `HOME`; CI passed again at commit `ff15abd`
-  (698 s).
+- CI in a fresh clone at commit `eddec74`: 14 checks in 15 min 7 s with
+  `MAKEFLAGS=-j4` and an empty `HOME`.
 
 Open:
 
@@ -119,7 +118,7 @@ The test command, which CI runs, is `make ci`.
 
 `build/` is where every result goes. On a working machine it is a link to a
 folder under `/var/cache`. A fresh clone passed CI (`.ci/run`, empty `HOME`,
-14 checks, 16 min 32 s) at commit `8994698` with four cores.
+14 checks, 15 min 7 s) at commit `eddec74` with `MAKEFLAGS=-j4`.
 
 ## Documents
 
