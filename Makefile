@@ -241,8 +241,8 @@ $(TOP_RESULTS)/5_1_grt_repaired.odb: $(TOP_RESULTS)/5_1_grt_unrepaired.odb
 # Hold buffers at SS are then placed, unrouted, where swaps left hold
 # short at SS. The paths that still miss hold at FF then take hold
 # buffers of the LVT and SLVT libraries with a 6 ps margin: the input paths into the host
-# interfaces, which also covers the later reference of the port budgets in
-# shift, and every host and DFI output, held to the PHYs' clock edge at FF
+# interfaces and the core chains' scan inputs, held longer for the later
+# reference of their port budgets in shift, and every host and DFI output, held to the PHYs' clock edge at FF
 # (constraints/bod_top_eco_fast.sdc); clock sinks far from their leaf move
 # to a nearer one. Every net is then routed again from its
 # guides, since kept wires beside new ones left the router at about 500
@@ -281,7 +281,7 @@ TOP_ECO_SHIFT = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(
 TOP_ECO_HOST = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_HOLD_PATH=1 ECO_SDC=$(TOP_ECO_HOST_SDC) \
   RUN_LOG_NAME_STEM=5_4_eco_host ECO_INPUT=5_4_eco_shift.odb ECO_OUTPUT=5_4_eco_host.odb run
 # A hold pass at FF in shift likewise holds the core chains' scan inputs
-# 10 ps longer (constraints/bod_top_eco_scan.sdc).
+# 20 ps longer (constraints/bod_top_eco_scan.sdc).
 TOP_ECO_SCAN = $(ECO) ECO_MOVES=swap ECO_CORNER=fast ECO_REPAIR=hold ECO_HOLD_PATH=1 ECO_SDC=$(TOP_ECO_SCAN_SDC) \
   RUN_LOG_NAME_STEM=5_4_eco_scan ECO_INPUT=5_4_eco_host.odb ECO_OUTPUT=5_4_eco_scan.odb run
 TOP_ECO_TRIM = $(ECO) ECO_MOVES=swap ECO_CORNER=slow ECO_REPAIR=setup ECO_SDC=$(TOP_ECO_SLOW_SDC) \

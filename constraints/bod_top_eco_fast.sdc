@@ -38,4 +38,18 @@ set_output_delay -min [expr {-$phy_lane_insertion_ff}] -clock phy_lane_ff -add_d
 # 43.8 ps (run top_route_r13g).
 set_input_delay -min -10 {*}$core_clock $host_inputs
 
+# Input hold of the core scan inputs in shift
+# The core chains' scan inputs count their budgets in shift from scan_clk's
+# mean too, which at FF comes before the core registers behind them, and
+# only the delay cells of the routed pass can lengthen their paths: the
+# later passes swap thresholds, and on run top_r15, whose routed pass read
+# them at the flow's 0 ps, the path of scan_in[27] into partition 3 was of
+# the slowest threshold already and flat timing read it in shift at FF at
+# -21.8 ps. The ECO's passes at FF hold them 25 ps longer, as the host pass
+# holds the host inputs, which flat timing then read at -15.2 ps in shift
+# (run top_r15). Their setup at SS in F had 27.1 ps left at worst
+# (scan_in[28], run top_r15), and the last pass at SS takes back any swap
+# that setup needs.
+set_input_delay -min -25 {*}$core_clock $core_scan_in
+
 source [file join [file dirname [info script]] bod_top_eco_margin.sdc]

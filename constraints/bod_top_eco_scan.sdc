@@ -1,5 +1,5 @@
 # bod_top for the ECO's hold pass at FF on the core scan inputs: the shift
-# pass's constraints, with the core chains' scan inputs held 10 ps longer.
+# pass's constraints, with the core chains' scan inputs held 20 ps longer.
 # Sign-off reads the mode constraints alone.
 
 source [file join [file dirname [info script]] bod_top_eco_shift.sdc]
@@ -11,7 +11,10 @@ source [file join [file dirname [info script]] bod_top_eco_shift.sdc]
 # in flat timing. On run top_r15 flat timing read them in shift at FF up
 # to 24.9 ps under the top's own timing, which met them by the shift
 # pass's 3 ps (scan_in[27] into u_chan3 at -21.8 ps, scan_in[29] into
-# u_host_b at -20.3 ps). Held 10 ps longer, with the pass's 3 ps of
-# margin, flat timing should read about -12 ps there. Setup of these
-# inputs counts only in shift, at 10 ns.
+# u_host_b at -20.3 ps). This pass holds them 20 ps longer, with its 3 ps
+# of margin, and may swap any cell of the path; the delay cells that it
+# swaps are those that the routed pass placed for the 25 ps of
+# constraints/bod_top_eco_fast.sdc. In this pass's constraints the
+# setup of these inputs counts in shift alone, at 10 ns; the last pass at
+# SS checks their setup in F.
 set_input_delay -min -20 {*}$core_clock $core_scan_in
