@@ -59,3 +59,5 @@ top_clean_r2,bod_top,finish,2.8,0,4.0,0,0,-,31902,"SIGNOFF PASS under --release 
 chan_clean_r3,bod_chan,finish,2.0,0,2.1,0,0,9391.4,44538,"SIGNOFF PASS under --release (28 checks) in the third make signoff from a clean clone (ECO of commit 56e86db), and again at 7c65fd9; the partition with the RTL repairs"
 top_clean_r3,bod_top,finish,3.1,0,2.3,0,0,-,32062,"SIGNOFF FAIL under --release (27 passed): clock port skew 71.6 ps in F, slew 331.5 ps on one net, record (wire length +2.7%); own: core tree 711.2 ps mean with 102.9 to 181.4 ps of skew, flat hold at FF -7.3 ps in F and -58.1 ps in shift; port check passed"
 top_r15,bod_top,finish,27.1,0,3.6,0,0,4806.3,32241,"tree built again from top_clean_r3's placement at c1de0a6/ad64e10 on chan_clean_r3's views; routed 0 violations (34.6 min, 8 threads); ECO of twelve passes; SIGNOFF PASS with --record at 7c65fd9 (29 checks, port skew 40.5 ps); own checks 16 of 17: flat core 696.1 ps mean, 62.2 ps skew at SS and 70.6 ps at FF, F and S hold at FF 2.1 ps, shift hold at FF -21.8 ps at scan_in[27]"
+chan_clean_r4,bod_chan,finish,2.0,0,2.1,0,0,9391.4,44538,"SIGNOFF PASS under --release (28 checks) at 42f53b4, built by make signoff's steps in a fresh checkout (routing on ten threads); same ECO swaps and sign-off figures as chan_clean_r3"
+top_r16,bod_top,finish,17.5,0,3.2,0,0,4806.9,32247,"make signoff's steps at 42f53b4 in a fresh checkout on chan_clean_r4 (routed on five threads, 0 violations; routed ECO pass on ten); core scan inputs held 25 ps longer in the ECO's FF passes; SIGNOFF PASS --release (30 checks, port skew 39.4 ps, setup 17.5 ps at scan_in[28]); own checks 16 of 17: flat shift hold at FF -15.8 ps at 711 host input endpoints, every scan input met; F and S hold at FF 2.1 ps; core 696.7 ps mean, 59.7 ps skew at SS; make handoff 24 files"
