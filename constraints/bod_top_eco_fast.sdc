@@ -49,7 +49,9 @@ set_input_delay -min -10 {*}$core_clock $host_inputs
 # holds the host inputs, which flat timing then read at -15.2 ps in shift
 # (run top_r15). Their setup at SS in F had 27.1 ps left at worst
 # (scan_in[28], run top_r15), and the last pass at SS takes back any swap
-# that setup needs.
+# that setup needs. On run top_r16 flat timing read every core scan input
+# met in shift at FF (12.5 ps at worst, scan_in[30]), and sign-off read
+# setup at SS in F at 17.5 ps (scan_in[28]).
 set_input_delay -min -25 {*}$core_clock $core_scan_in
 
 source [file join [file dirname [info script]] bod_top_eco_margin.sdc]

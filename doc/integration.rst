@@ -12,15 +12,11 @@ to M6 inside a partition, so the chip routes over the block above M7 only.
 What the block does at its ports is given in the Aubisque-BOD interface,
 section Ports, and is not repeated here.
 
-These notes go with release 1.1, whose hand-off one ``make signoff``
-from a clean checkout built (commit ``745b228``). Its partition is run
-``chan_clean_r2``: run 13's partition (``chan_route_r13``) but for 21
-flops that the committed ECO swaps for hold, with the same LEF and
-Liberty views. Its top is run ``top_clean_r2``, whose databases equal
-those of run 13h (``top_route_r13h``): the routed top of run 13b repaired
-by the committed ECO, whose routed pass puts SLVT delay cells on the
-port paths and routes every net again. Each level's sign-off under the
-release bars ended with these lines::
+These notes go with release 1.2, whose hand-off ``make signoff``'s steps
+built at commit ``42f53b4`` from a fresh checkout. Its partition is run
+``chan_clean_r4`` and its top run ``top_r16``, both with the RTL repairs
+of commit ``f83978c`` (Aubisque-BOD releases, release 1.2). Each level's
+sign-off under the release bars ended with these lines::
 
     SIGNOFF PASS bod_chan: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS bod_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -37,30 +33,27 @@ release bars ended with these lines::
      - cells routed
      - SLVT share
    * - ``bod_chan``
-     - ``chan_clean_r2``
+     - ``chan_clean_r4``
      - PASS, 28 checks passed
-     - 0.8 ps
      - 2.0 ps
-     - 44,745
-     - 14.5%
+     - 2.1 ps
+     - 44,538
+     - 14.7%
    * - ``bod_top``
-     - ``top_clean_r2``
+     - ``top_r16``
      - PASS, 30 checks passed
-     - 2.8 ps
-     - 4.0 ps
-     - 31,890
-     - 22.9%
+     - 17.5 ps
+     - 3.2 ps
+     - 32,247
+     - 16.3%
 
 The cell counts and SLVT shares come from the final layout check on the
-same databases, which also found the partition at 57.87% utilization.
-Two of the project's own checks still miss on these databases (the port
-check and flat timing), so the block as a whole is not signed off.
-They are listed with their figures under Open items, with the clock
-trees' figures of the release's own checks. Elsewhere these notes give
-figures read on release 1.0's databases (``top_route_r13d`` with
-``chan_route_r13``), which share the partition's placement and routing
-and the top's routes up to its ECO; where a figure names those runs, it
-has not been read again on release 1.1's.
+same databases, which also found the partition at 57.65% utilization.
+One of the project's own checks still misses on these databases (flat
+timing, hold at FF in shift at the host inputs), so the block as a whole
+is not signed off; it is listed under Open items. Figures that name
+another run were read on an earlier release's databases and have not
+been read again on release 1.2's.
 
 Hand-off views
 --------------
@@ -94,11 +87,11 @@ those lines by the PHYs' paths (see Chip timing).
 
 The kit gives ``fakeregfile_128x64`` as LEF and Liberty only, so the top's
 GDS leaves its eight instances empty, and sign-off's DRC and LVS took them
-as black boxes by their LEF pins (``top_route_r13d``). The chip must supply
+as black boxes by their LEF pins (``top_r16``). The chip must supply
 their layout.
 
 Sign-off's DRC ran the deck on sampled windows, 231 of the top's 1,155
-(``top_route_r13d``) and 36 of the partition's 169 (``chan_route_r13``).
+(``top_r16``) and 36 of the partition's 169 (``chan_clean_r4``).
 It found no error apart from markers in the rules that stock blocks break
 too, 17 rules at the top and 13 in the partition. The kit has no LVS deck,
 so LVS traced the GDS's metal and vias to the cells' pins and extracted no
@@ -247,8 +240,8 @@ port check (``scripts/clock_port_check.sh``) takes 502.1 ps and 300.7 ps.
 These are the FF insertion of a library tree that gives 700 ps and 420 ps at
 SS, because the PHYs' trees sit on the same die at the same corner. The
 check derives them in each run (``scripts/phy_tree_latency.tcl``), and the
-figures given are those of its run on ``top_route_r13d`` with
-``chan_route_r13``. The model tree is described in the Aubisque-BOD
+figures given are those of its run on ``top_r16`` with
+``chan_clean_r4``. The model tree is described in the Aubisque-BOD
 interface, section Port timing.
 
 The table gives insertion as the mean from each clock pin to the
@@ -264,46 +257,35 @@ of skew for ``core_clk`` and 420 ps with 80 ps of skew for each lane clock.
      - lane
      - run
    * - partition alone, routed, from its pins
-     - 207.5 ps, skew 30.5 ps
-     - 322.6 ps in F and 323.7 ps in S, skew 48.3 ps
-     - ``chan_route_r13``
+     - 205.7 ps, skew 23.7 ps
+     - 322.8 ps in F and 322.3 ps in S, skew 61.6 ps
+     - ``chan_clean_r4``
    * - routed top, top's registers and DFI slices
-     - 689.1 ps in F and 687.0 ps in S, skew 69.5 ps and 72.0 ps
-     - slices 411.3 to 414.2 ps in F and 411.8 to 415.0 ps in S, skew
-       10.0 to 11.4 ps
-     - ``top_route_r13d``
+     - 692.1 ps in F and 692.3 ps in S, skew 59.7 ps
+     - slices 412.5 to 415.5 ps in F and 413.0 to 416.1 ps in S, skew
+       9.2 to 11.7 ps
+     - ``top_r16``
    * - both levels flat, routed
-     - 694.5 ps in F and 692.5 ps in S, skew 69.5 ps and 72.0 ps
-     - 397.0 to 397.8 ps with the slices, skew 48.3 ps
-     - ``top_route_r13d`` with ``chan_route_r13``
+     - 696.7 ps in F and 696.9 ps in S, skew 59.7 ps
+     - 397.8 to 398.4 ps with the slices, skew 61.6 ps
+     - ``top_r16`` with ``chan_clean_r4``
 
 The first two rows come from the own clock tree check of each level and
-the last from flat timing. At FF the flat core tree reads 434.5 ps in F
-with 62.1 ps of skew, and the lane trees 233.9 to 234.3 ps with 41.2 ps.
-Sign-off's clock check on ``top_route_r13d`` read the worst register clock
-slew at TT at 51.3 ps against 60 ps, and the skew of the core port
-registers at SS at 46.4 ps against 50 ps in F.
-
-On runs 10 and 9 the flat core skew was 272.7 ps at SS, because the
-partitions' registers ran 50 to 130 ps ahead of the top's. Run 11 replaced
-the top's core distribution by a matched trunk to the partitions' pins and
-one balance chain shared by both branches. Run 13b balanced its trees on
-the global routes, whose parasitics put them about 10% slow, so the routed
-top came out under its insertion targets (top's registers 619.1 ps). The
-ECO of ``top_route_r13d`` balanced the trees again on the extracted routed
-top by threshold swaps. After the new routes its clock pass found the two
-core branches at 689.1 ps and 692.3 ps and left them.
+the last from flat timing. At FF the flat core tree reads 474.2 ps in F
+with 66.6 ps of skew, and the lane trees 234.9 to 235.6 ps with 54.4 ps.
+Sign-off's clock check on ``top_r16`` read the worst register clock
+slew at TT at 49.5 ps against 60 ps, and the skew of the core port
+registers at SS at 39.4 ps against 50 ps in F.
 
 In shift the own clock tree check holds skew alone. Insertion is held in F
 and S only, because the PHYs' clocks stand still in shift and the
 insertion that their DFI timing assumes does not apply there. The scan
 clock to the partitions is instead balanced to the top's registers on
 ``scan_clk``, since the port budgets in shift count from ``scan_clk``'s
-mean. The ECO's clock pass brought the partitions' lane registers in shift
-from about 582 ps to about 732 to 762 ps, against 762.5 ps for the top's
-registers (``top_route_r13d``). The own check on the same database reads
-the top's registers at 761.8 ps with 68.5 ps of skew and the DFI slices at
-740.4 to 772.5 ps with 10.0 to 11.4 ps.
+mean, at SS on the ECO's second clock pass and towards the top's at FF
+on its shift pass. The own check on ``top_r16`` reads the top's registers
+in shift at 776.0 ps at SS with 59.7 ps of skew and the DFI slices at
+795.5 to 824.5 ps with 9.2 to 11.7 ps.
 
 Chip timing
 -----------
@@ -373,7 +355,7 @@ Flat timing of the two levels
 ``scripts/flat_timing.sh`` reads both levels' final netlists and SPEF in one
 session, carries each partition's own exceptions per mode from its mode
 files, and keeps the registers behind clock gates timed. On the routed
-levels of ``top_route_r13d`` with ``chan_route_r13``, every driver annotated:
+levels of ``top_r16`` with ``chan_clean_r4``, every driver annotated:
 
 .. list-table::
    :header-rows: 1
@@ -383,38 +365,29 @@ levels of ``top_route_r13d`` with ``chan_route_r13``, every driver annotated:
      - SS
      - FF
    * - F
-     - setup -5.7 ps on 47 endpoints, all on paths from input ports, the
-       worst at the host write data input registers
-       (``host_b_wr_data[91]``). From registers 15.5 ps. Hold met
-       (7.4 ps).
-     - hold -3.2 ps on 29 endpoints, the worst between the levels both
-       ways, from the partitions' return registers into the top
-       (``u_ret_align``, ``u_host_b``) and from the host interfaces into
-       the partitions' write pin registers
+     - met (setup 12.1 ps, from registers 41.2 ps; hold 11.0 ps)
+     - met (hold 2.1 ps)
    * - S
-     - met (setup 110.5 ps, hold 7.4 ps)
-     - hold -3.2 ps on 29 endpoints, as in F
+     - met (setup 128.8 ps, hold 11.0 ps)
+     - met (hold 2.1 ps)
    * - shift
-     - met (setup 144.6 ps, hold 7.4 ps)
-     - hold -28.7 ps on 397 endpoints, the worst at the host write data
-       input registers (``host_a_wr_data[148]``). From registers
-       -3.2 ps.
+     - met (setup 149.1 ps, hold 11.0 ps)
+     - hold -15.8 ps on 711 endpoints, all at the host input registers
+       (``host_a_wr_data``, ``host_b_wr_data``, ``host_b_cmd``). From
+       registers 2.1 ps; every scan input met (10.6 ps at worst).
 
 In flat timing the port budgets count from each clock's mean over the
 registers of both levels, while the top's sign-off counts from the mean
-over its own registers. In F at SS the flat core mean is 694.5 ps, 5.4 ps
-after the top's 689.1 ps, so the host inputs lose that much setup against
-sign-off, which met them by 0.2 ps. The worst misses in shift at FF are
-at the same input registers, which sign-off met by 0.1 ps. The worst
-register-to-register misses at FF cross the partition boundary, where the
-top's sign-off sees only the partitions' abstracts.
+over its own registers. In shift that mean is dominated by the
+partitions' lane registers, which at FF take ``scan_clk`` before the
+top's input registers, so the host inputs read hold worse there than in
+the top's sign-off, which met them.
 
-The port check on the same levels met at SS in F and S (worst setup
-40.5 ps at the host inputs, worst hold 23.6 ps at the host outputs). At FF
-it missed output hold by 74.2 ps in F and 75.6 ps in S at the host ports,
-and by 39.5 to 41.8 ps at the DFI ports. At FF the top's core registers sit
-at 419.9 ps and the DFI slices at 233.4 to 235.5 ps, 82 ps and 65 to 67 ps
-before the 502.1 ps and 300.7 ps that the check assumes for the PHYs.
+The port check on the same levels met every host and DFI port. At SS its
+worst setup was 59.0 ps (DFI 2 outputs, F) and its worst hold 56.9 ps
+(host outputs, S); at FF its worst output hold was 10.9 ps (DFI 2, S),
+against PHY clocks at 502.1 ps and 300.7 ps. At FF the top's core
+registers sit at 489.9 ps and the DFI slices at 245.7 to 254.7 ps in F.
 
 Reset and frequency change
 --------------------------
@@ -474,9 +447,9 @@ during a change leaves the block in the requested mode, and it completes
 the handshake. The switching simulation (``scripts/switch_sim.sh``, F to S
 and back under traffic, on the frozen sources) found no mux output pulse
 shorter than 500 ps, against the limit of 450 ps, and no data lost. With
-SDF delays from the final netlists of ``top_route_r13d`` and
-``chan_route_r13``, the five muxes alone, cut out with their input cones
-and switched 16 times, gave no pulse shorter than 483 ps at SS and 496 ps
+SDF delays from the final netlists of ``top_r16`` and
+``chan_clean_r4``, the five muxes alone, cut out with their input cones
+and switched 16 times, gave no pulse shorter than 484 ps at SS and 495 ps
 at FF (``scripts/switch_gate_sim.sh``). That run carries no traffic, so
 data loss is checked on the sources only.
 
@@ -493,13 +466,13 @@ simulation measured through the routed netlists named in the table.
 chains            domain                           flops                       east edge ports
 ================= ================================ =========================== =============================
 7N to 7N+4        partition N, lane clock          2,447 each                  N = 3 beside ``u_chan3``,
-                                                   (``chan_route_r13``)        N = 0 to 2 on the top strip
+                                                   (``chan_clean_r4``)         N = 0 to 2 on the top strip
 7N+5, 7N+6        partition N, core clock          1,890 each                  as above
-                                                   (``chan_route_r13``)
-28 to 30          top, core clock                  1,635, 1,635, 1,634         top strip, north end
-                                                   (``top_route_r13d``)
+                                                   (``chan_clean_r4``)
+28 to 30          top, core clock                  1,636, 1,636, 1,634         top strip, north end
+                                                   (``top_r16``)
 31 to 34          DFI slice of partition 0 to 3,   355 each                    beside the south strip
-                  lane clock of that partition     (``top_route_r13d``)
+                  lane clock of that partition     (``top_r16``)
 ================= ================================ =========================== =============================
 
 Each chain's ``scan_in`` sits beside its ``scan_out``. Along the east edge
@@ -510,7 +483,7 @@ to partitions 0 to 2 run west along the strip with a repeater every 75 um
 (``scripts/top_scan_repeaters.tcl``). On the global routes of ``top_grt_r9``
 the 450 um to partition 0 took 345 ps at SS through five repeaters. That
 delay was not read again on a later run. The paths through these nets are
-timed in shift by sign-off, which met them on ``top_route_r13d``.
+timed in shift by sign-off, which met them on ``top_r16``.
 
 Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1.
 ``test_mode`` puts ``scan_clk`` on the core tree and on every lane tree, and
@@ -522,16 +495,16 @@ chain's domain as well, the lane chains against their partition's
 constraints take ``scan_en`` and ``test_mode`` to change only while the
 set-point clocks are stopped. No capture mode is constrained, so capture
 at speed is not timed. Sign-off's equivalence check compared the levels
-with ``scan_en`` and ``test_mode`` at 0 (``chan_route_r13``,
-``top_route_r13d``).
+with ``scan_en`` and ``test_mode`` at 0 (``chan_clean_r4``,
+``top_r16``).
 
 ``scan_en`` reaches its pins through regions, each square with a BUFx12f at
 its pins' centre (``scripts/scan_enable_tree.tcl``). The top's squares are
 24 um. The partition's are 12 um and, from the test run ``chan_grt_r13t``
 on, at most 64 pins. Every chain shifted a pattern with its expected
 length and inversion through the routed netlists, the partition's seven
-chains through that of ``chan_route_r13`` and all 35 chains from the top's
-pins through those of ``top_route_r13d`` and ``chan_route_r13``
+chains through that of ``chan_clean_r4`` and all 35 chains from the top's
+pins through those of ``top_r16`` and ``chan_clean_r4``
 (``scripts/scan_shift_sim.sh``, ``scripts/scan_shift_top.sh``).
 
 Power
@@ -540,9 +513,9 @@ Power
 The block has one domain. Both levels use M1 and M2 rails (0.018 um wide,
 0.54 um pitch) and M5 and M6 straps at 5.4 um (0.12 um and 0.288 um wide).
 The partition's M6 straps run to its edges and are its supply pins, 72
-shapes per net in ``chan_route_r13``. The top adds M7 straps over the whole
+shapes per net in ``chan_clean_r4``. The top adds M7 straps over the whole
 die (0.544 um wide, 10.8 um pitch), which are its supply pins and land on
-the partitions' M6 pins. In ``top_route_r13d`` VDD has 152 pin shapes and
+the partitions' M6 pins. In ``top_r16`` VDD has 152 pin shapes and
 VSS 151, along each strap and at its north and south ends. The register files'
 M4 supply pins are reached by M5 straps at 2.16 um (``scripts/top_pdn.tcl``,
 ``scripts/chan_pdn.tcl``).
@@ -563,18 +536,18 @@ applies. Glitch power is left out.
 =============== ============================== ================ ================ ====================
 level           power                          static drop      share of the 3%  run
 =============== ============================== ================ ================ ====================
-``bod_chan``    18.39 mW                       0.37% on VDD,    1.0%             ``chan_route_r13``
-                                               0.39% on VSS
-``bod_top``     165.0 mW, the whole block      1.44% on VDD,    2.0%             ``top_route_r13d``
-                                               1.55% on VSS
+``bod_chan``    18.32 mW                       0.34% on VDD,    1.0%             ``chan_clean_r4``
+                                               0.33% on VSS
+``bod_top``     166.06 mW, the whole block     1.66% on VDD,    2.0%             ``top_r16``
+                                               1.81% on VSS
 =============== ============================== ================ ================ ====================
 
-The top's figure counts each partition at the 18.39 mW of its own run. The
-eight register files take 64.1 mW, 5.5 mW each from their Liberty view in
-the workload and the 2.5 mW each that the specification gives, which the
-sign-off limits add. The top's standard cells take 27.4 mW, of which
-8.7 mW is in the clock trees. The top's worst drop lies at the register
-files' clock drivers in the strip (10.8 mV on VSS).
+The top's figure counts each partition at the figure of its own run and
+includes 8.9 mW in the top's clock trees. The eight register files' power
+is their Liberty view's figure in the workload with the 2.5 mW each that
+the specification gives, which the sign-off limits add. The top's worst
+drop lies at the register files' clock drivers in the strip (12.7 mV on
+VSS at ``sram_clock_driver_4``).
 
 What rests on estimates
 -----------------------
@@ -596,9 +569,9 @@ both corners loaded, and the delay of the scan repeater chain.
 Open items
 ----------
 
-Both levels pass sign-off under the release bars (``chan_clean_r2``,
-``top_clean_r2``, SIGNOFF PASS). The items below are the project's own
-checks that still miss on these two databases.
+Both levels pass sign-off under the release bars (``chan_clean_r4``,
+``top_r16``, SIGNOFF PASS). The item below is the project's own check
+that still misses on these two databases.
 
 .. list-table::
    :header-rows: 1
@@ -607,37 +580,24 @@ checks that still miss on these two databases.
    * - item
      - figure
      - run
-   * - port check (own check)
-     - Output hold at FF met at every host and DFI port (9.5 ps at worst)
-       against PHY clocks at 502.1 ps and 300.7 ps, and S met at SS. In
-       F at SS three outputs miss the PHYs' SS edge: ``host_b_status[8]``
-       by 37.5 ps, ``dfi2_wrdata[33]`` by 16.5 ps and ``host_a_rd_tag[6]``
-       by 0.1 ps. ``host_b_status[8]`` is driven from ``u_host_a`` across
-       the die, since synthesis merged both interfaces' identical status
-       flops.
-     - ``top_clean_r2`` with ``chan_clean_r2``
    * - flat timing (own check)
-     - Every mode and corner met (setup 2.8 ps in F at SS, hold 0.9 ps at
-       FF) but shift at FF: hold -20.0 ps on 447 endpoints at the host
-       write data input registers, whose budget counts from the flat mean
-       of the scan clock, a partition lane register about 88 ps before the
-       top's input registers at FF. Core tree over both levels 693.7 ps
-       mean at SS with 68.4 ps of skew in F.
-     - ``top_clean_r2`` with ``chan_clean_r2``
+     - Every mode and corner met (setup 12.1 ps in F at SS, hold 2.1 ps at
+       FF in F and S) but shift at FF: hold -15.8 ps on 711 endpoints at
+       the host input registers, whose budget counts from the flat mean of
+       the scan clock, which the partitions' lane registers dominate and
+       which at FF comes before the top's input registers. Every scan input
+       meets. Core tree over both levels 696.7 ps mean at SS with 59.7 ps
+       of skew in F.
+     - ``top_r16`` with ``chan_clean_r4``
 
-The same run of the own checks passed the other 13. On the two databases
-these are the clock trees of both levels in F, S and shift, the final
-layout, scan shift through every chain, and switching at gate level. On
-the frozen sources they are the four-state reset check, the switching
-simulation and the proof of the core mux's select rules. Sign-off's mutation check
-passed with one survivor at the top, ``u_freq.host_idle`` stuck at 1.
-A partition answers the drain only once its read return FIFO is empty on
-the lane side, which follows the top's last pop, so the host read paths
-were idle at least six core cycles before the last answer in every change
-of a stress run, and no test at the ports can tell the mutant from the
-design.
-
-Release 1.0's hand-off (``top_route_r13d``) missed output hold at FF by
-up to 75.6 ps (host) and 41.8 ps (DFI) against the PHYs; release 1.1's
-meets it at every port and misses the PHYs' SS edge at the three outputs
-above.
+The same run of the own checks passed the other 16: the clock trees of
+both levels in F, S and shift, the port check, the final layout, the
+port owners of both levels, scan shift through every chain, and
+switching at gate level on the two databases; the four-state reset
+check, the switching simulation and the proof of the core mux's select
+rules on the sources. Sign-off's mutation check passed with one survivor
+at the top, ``u_freq.host_idle`` stuck at 1. A partition answers the
+drain only once its read return FIFO is empty on the lane side, which
+follows the top's last pop, so the host read paths were idle at least
+six core cycles before the last answer in every change of a stress run,
+and no test at the ports can tell the mutant from the design.

@@ -952,24 +952,31 @@ thresholds on the scan trunk, and stops where hold into the partitions'
 pins would fall under its margin: the partitions' own trees scale from SS
 to FF by about 0.65 and the core tree by about 0.76, so that, met at SS,
 the partitions' registers came 80 ps before the top's at FF on the routed
-top of run ``top_clean_r3``. In run ``top_r15`` the pass brought them
-from 485.1 ps to between 487.6 and 544.1 ps, against the top's 550.0 ps.
+top of run ``top_clean_r3``. In run ``top_r16`` the pass brought them
+from 485.1 ps to between 489.3 and 543.4 ps, against the top's 548.8 ps.
 
 Flat timing counts the port budgets in shift from a mean that the
 partitions' lane registers dominate, and which at FF comes before the
-core registers behind the host inputs and the core scan inputs. Two more
-hold passes at FF therefore hold the host inputs 15 ps longer under F's
-constraints (``constraints/bod_top_eco_host.sdc``) and the core chains'
-scan inputs 20 ps longer under the shift constraints
+core registers behind the host inputs and the core scan inputs. The
+passes at FF from the routed pass on therefore hold the core chains'
+scan inputs 25 ps longer under F's constraints, so that the routed pass
+places delay cells on their paths, which threshold swaps cannot give
+where a path is RVT already (run ``top_r15``: -21.8 ps at ``scan_in[27]``
+in flat timing). Two more hold passes at FF hold the host inputs 25 ps
+longer under F's constraints (``constraints/bod_top_eco_host.sdc``) and
+the core chains' scan inputs 20 ps longer under the shift constraints
 (``bod_top_eco_scan.sdc``). Their swaps may take any cell of the path
 (``ECO_HOLD_PATH=1``), since an input's path ends behind a buffer that is
 already RVT. A last pass at SS repairs setup, and may swap any cell on a
-path that misses, those of the earlier passes too.
+path that misses, those of the earlier passes too. In run ``top_r16``
+flat timing read every scan input met in shift at FF and the host inputs
+at -15.8 ps; the scan inputs' delay cells left setup at SS in F at
+17.5 ps (``scan_in[28]``).
 
 Our trees are faster at FF, against their SS delay, than the tree that
 the PHYs' FF insertion is derived from (Aubisque-BOD interface, Port
-timing): the core tree gives 473.9 ps at FF for 696.1 ps at SS over both
-levels (run ``top_r15``). So from the routed pass on, the FF passes also hold every host and DFI output to the PHYs' clock edge
+timing): the core tree gives 474.2 ps at FF for 696.7 ps at SS over both
+levels (run ``top_r16``). So from the routed pass on, the FF passes also hold every host and DFI output to the PHYs' clock edge
 at FF (502.1 and 300.7 ps, with 10 ps of margin), and the SS passes hold
 every output to the PHYs' edge at SS (700 and 420 ps), each through a
 virtual clock beside the mode's budgets (``constraints/bod_top_eco_fast.sdc``

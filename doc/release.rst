@@ -1,6 +1,187 @@
 Aubisque-BOD releases
 =====================
 
+Release 1.2
+-----------
+
+Release 1.2 is the block ``bod_top`` with its four copies of the
+hardened partition ``bod_chan``, routed to GDS in ASAP7 at 1.0 GHz at SS
+in F, S and scan shift, with the RTL repairs of commit ``f83978c``: a
+frequency change drops held RESYNCs that can no longer pair once every
+other rank has answered its drain entry, so that the drain ends after a
+lane reset (release 1.1 could hang there); a halt lets an issued
+COMPUTE's four write beats finish; and the core reset clears the host
+command valids, so that no command sampled after ``core_rst_n`` falls
+reaches a partition. Both levels pass the sign-off command under the
+release bars. The design as a whole is not signed off, because one of
+the project's own checks still misses on the same databases: flat
+timing, with hold at FF in shift -15.8 ps at 711 host input endpoints,
+within the -20.0 ps that release 1.1 listed.
+
+Databases and commits
+~~~~~~~~~~~~~~~~~~~~~
+
+The steps of ``make signoff`` ran one after another at commit
+``42f53b4`` in a fresh checkout with an empty ``build/``, from 00:58 UTC
+on 2026-12-30 to the hand-off at 04:36 (3 h 38 min), with its thread
+counts (``runs/top_r16.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 36 36
+
+   * - level
+     - run
+     - made by
+     - sign-off
+   * - ``bod_chan``
+     - ``chan_clean_r4``
+     - ``make signoff``'s first step at ``42f53b4``; the same ECO swaps
+       and sign-off figures as ``chan_clean_r3``
+     - ``SIGNOFF PASS`` under ``--release``, 28 checks passed
+       (``runs/chan_clean_r4_release.txt``)
+   * - ``bod_top``
+     - ``top_r16``
+     - ``make signoff``'s steps at ``42f53b4``, on the partition's
+       global-route views up to detailed routing, then the ECO's twelve
+       passes and the finish stage on its final views
+     - ``SIGNOFF PASS`` under ``--release``, 30 checks passed
+       (``runs/top_r16_release.txt``)
+
+============================== ================ ================
+figure                         ``bod_chan``     ``bod_top``
+============================== ================ ================
+setup slack at SS, all modes   2.0 ps           17.5 ps
+hold slack, all corners        2.1 ps           3.2 ps
+clock slew at TT               35.1 ps          49.5 ps
+clock port skew at SS          15.0 ps          39.4 ps
+static IR drop, worst rail     0.34%            1.81%
+power at the workload          18.3 mW          166.1 mW
+placed standard cells          44,538           32,247
+SLVT share                     14.7%            16.3%
+============================== ================ ================
+
+The partition's utilization after routing is 57.65% (final layout check).
+
+Own checks
+~~~~~~~~~~
+
+``scripts/own_checks.sh`` ran beside the top's sign-off on the same two
+final databases: 16 checks passed and one failed.
+
+================================ ======== ==================================================
+check                            result   figure
+================================ ======== ==================================================
+clock trees, both levels,        pass     top's core registers 692.1 ps mean at SS with
+F, S and shift                            59.7 ps of skew in F; DFI slices 412.5 to
+                                          415.5 ps
+port check                       pass     output hold at FF 10.9 ps, setup at SS 59.0 ps
+                                          (DFI 2)
+flat timing                      open     every mode and corner met but shift at FF: hold
+                                          -15.8 ps at 711 host input endpoints; every scan
+                                          input met; core over both levels 696.7 ps mean
+                                          at SS with 59.7 ps of skew, 474.2 ps with 66.6 ps
+                                          at FF (F)
+final layout                     pass     partition 57.65%, 44,538 cells; top 32,247
+scan shift, 35 chains            pass     every chain of both final netlists
+port owners, both levels         pass     every port and partition pin from its own unit
+switching on the sources         pass     no mux output pulse under 450 ps (500 ps), no
+                                          data lost
+switching at gate level (SDF)    pass     shortest mux pulse 484 ps at SS, 495 ps at FF
+four-state reset                 pass     no control output unknown after reset
+mux select proof                 pass     the three rules of the core mux's exceptions
+================================ ======== ==================================================
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` built ``build/handoff`` from the two sign-off runs
+above and checked every input against the checksums that sign-off
+recorded; the partition views in it are the files that the top's
+sign-off read. What each file is for is given in the Aubisque-BOD
+integration notes, section Hand-off views. The manifest
+(``manifest.tsv``) names run ``signoff`` and commit ``42f53b4`` for every
+file; the table below is its summary.
+
+======================= ======== ======================= ============ ======= =================
+file                    level    view                    corner, mode verdict SHA-256, first 16
+======================= ======== ======================= ============ ======= =================
+``bod_chan.gds``        bod_chan gds                     -            PASS    47466c80b137dffc
+``bod_top.gds``         bod_top  gds                     -            PASS    8afe8894cfb1167e
+``bod_chan.lef``        bod_chan lef                     -            PASS    ada27d31751d859f
+``bod_chan_slow.lib``   bod_chan liberty                 SS           PASS    35c603b594462e02
+``bod_chan_typ.lib``    bod_chan liberty                 TT           PASS    6042f084ea6fa19f
+``bod_chan_fast.lib``   bod_chan liberty                 FF           PASS    2e07aadd1056be4f
+``bod_chan.v``          bod_chan netlist                 -            PASS    7e9d13b6c5cf807e
+``bod_chan.pg.v``       bod_chan netlist with power pins -            PASS    c3327e59cbc254df
+``bod_top.v``           bod_top  netlist                 -            PASS    445c8f032d3ac255
+``bod_top.pg.v``        bod_top  netlist with power pins -            PASS    a26874725ab77749
+``bod_chan_slow.spef``  bod_chan spef                    SS           PASS    795b056e5219d769
+``bod_chan_typ.spef``   bod_chan spef                    TT           PASS    795b056e5219d769
+``bod_chan_fast.spef``  bod_chan spef                    FF           PASS    795b056e5219d769
+``bod_top_slow.spef``   bod_top  spef                    SS           PASS    b29196ac17e48a49
+``bod_top_typ.spef``    bod_top  spef                    TT           PASS    b29196ac17e48a49
+``bod_top_fast.spef``   bod_top  spef                    FF           PASS    b29196ac17e48a49
+``bod_chan_func_f.sdc`` bod_chan sdc                     func_f       PASS    3960823e11e728de
+``bod_chan_func_s.sdc`` bod_chan sdc                     func_s       PASS    8c81713eea3a499e
+``bod_chan_shift.sdc``  bod_chan sdc                     shift        PASS    ea817ba22c774588
+``bod_top_func_f.sdc``  bod_top  sdc                     func_f       PASS    bcb835faccd50637
+``bod_top_func_s.sdc``  bod_top  sdc                     func_s       PASS    1ebb6b79ff9b0844
+``bod_top_shift.sdc``   bod_top  sdc                     shift        PASS    b99792709ad1eb1d
+``switch.log``          bod_top  switching simulation    -            exit 0  234e21ea9a2a1fa3
+``switch_gate.log``     bod_top  switching simulation    -            exit 0  0b06b51bb2f96163
+======================= ======== ======================= ============ ======= =================
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - what
+     - change
+     - record
+   * - RTL
+     - the three repairs above, each with a bench test that fails on the
+       sources before them
+     - ``runs/bench_reset_tests.rst``
+   * - core tree
+     - the tree step estimates clock wires at the extraction's figures;
+       branch buffers far from their loads moved towards them; a target
+       for each branch in the balance after global routing
+     - ``runs/top_r15.rst``
+   * - ECO
+     - twelve passes: a pass at SS places delay cells ahead of the routed
+       pass; the shift pass brings the partitions' scan clock towards the
+       top's at FF; the host pass holds the host inputs 25 ps longer with
+       swaps along the whole path; the core scan inputs are held 25 ps
+       longer in the passes at FF that place delay cells, and 20 ps in the
+       scan pass
+     - ``runs/top_r15.rst``, ``runs/top_r16.rst``
+   * - port check
+     - met (release 1.1: F at SS output setup -37.5 ps)
+     - ``runs/top_r16.rst``
+
+Open items
+~~~~~~~~~~
+
+=============================== ================================================================
+item                            figure and cause
+=============================== ================================================================
+flat timing                     Shift at FF: hold -15.8 ps at 711 host input endpoints
+                                (``host_a_wr_data``, ``host_b_wr_data``, ``host_b_cmd``), within
+                                release 1.1's listed -20.0 ps. The budgets in shift count from
+                                ``scan_clk``'s mean over both levels, which the partitions'
+                                lane registers dominate and which at FF comes before the top's
+                                input registers. The ECO's host pass holds these inputs 25 ps
+                                longer at FF; 40 ps broke setup at SS in F by up to 43.8 ps
+                                (run ``top_route_r13g``). Every scan input and every path from
+                                a register meets.
+SRAM timing and power           The register file has a typical view only, so every figure that
+                                rests on it is an estimate.
+=============================== ================================================================
+
 Release 1.1
 -----------
 
