@@ -26,16 +26,16 @@ bod_top,bench_write_bus_occupancy_p0,0.999
 bod_top,bench_write_bus_occupancy_p1,0.999
 bod_top,bench_write_bus_occupancy_p2,0.999
 bod_top,bench_write_bus_occupancy_p3,0.999
-bod_top,cell_area_um2,4806.27
+bod_top,cell_area_um2,4806.88
 bod_top,core_area_um2,111725
 bod_top,die_area_um2,112491
 bod_top,excepted_endpoints,96
 bod_top,exceptions,45
-bod_top,hold_slack_ns,0.003594
+bod_top,hold_slack_ns,0.00322
 bod_top,max_delays_ns,2.25
 bod_top,period_ns,1
-bod_top,power_mw,166.048
-bod_top,setup_slack_ns,0.027098
+bod_top,power_mw,166.061
+bod_top,setup_slack_ns,0.017513
 bod_top,synth_cells,19362
 bod_top,timed_endpoints,48978
-bod_top,wire_length_um,399670
+bod_top,wire_length_um,399655

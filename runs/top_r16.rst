@@ -98,6 +98,9 @@ run                      result
 ``bod_top --release``    ``SIGNOFF PASS``, 30 checks (``runs/top_r16_release.txt``)
 own checks               16 passed, 1 failed (flat timing, shift at FF)
 ``make handoff``         24 files, each checked against sign-off's checksums
+``bod_top --record``     ``SIGNOFF PASS``, 29 checks, in its own folder after the
+                         hand-off; figures written to ``runs/signoff.csv``
+                         (``runs/top_r16_record.txt``)
 ======================== ============================================================
 
 ================================= ==============================================================

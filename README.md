@@ -83,8 +83,8 @@ Closed:
   shift.
 - The RTL repairs, with a test each that fails on the sources before them
   (bench, coverage and mutants pass at both levels).
-- CI in a fresh clone at commit `eddec74`: 14 checks in 15 min 7 s with
-  `MAKEFLAGS=-j4` and an empty `HOME`.
+- CI in a fresh clone at commit `6a3d42a`: 14 checks in 18 min 3 s with
+  `MAKEFLAGS=-j4` and an empty `HOME`, beside a sign-off run of the top.
 
 Open:
 
@@ -120,7 +120,7 @@ The test command, which CI runs, is `make ci`.
 
 `build/` is where every result goes. On a working machine it is a link to a
 folder under `/var/cache`. A fresh clone passed CI (`.ci/run`, empty `HOME`,
-14 checks, 15 min 7 s) at commit `eddec74` with `MAKEFLAGS=-j4`.
+14 checks, 18 min 3 s) at commit `6a3d42a` with `MAKEFLAGS=-j4`.
 
 ## Documents
 
